@@ -1,0 +1,429 @@
+.. ===========================================================================
+.. spec.rst : Berehynia-CMC block specification
+.. ===========================================================================
+
+==================================
+Berehynia-CMC block specification
+==================================
+
+1. Design
+=========
+
+Berehynia-CMC (``cmc``) is the compression metadata cache and tile packer of
+one GPU frame-buffer partition. It sits between the L2 slice (west edge) and
+the DRAM channel controller (east edge). It keeps the 4-bit compression state
+of every 256-byte tile in a metadata cache, packs fully written tiles into
+constant, delta or uncompressed form on their way to DRAM, expands compressed
+tiles on their way back, and merges partial writes into compressed tiles by
+read-modify-write. The 288-bit crossbar return bus of the neighbouring
+partition passes through on its own pipeline registers.
+
+The block is one flat ASAP7 level with one clock, ``clk``, at 1.125 GHz
+(888 ps), and one synchronous active-low reset, ``rst_n``. Its timing modes
+are ``func`` and ``shift`` (scan shift at 100 MHz, 8 chains). The parameter
+``PACK_TILES`` sets the number of tiles that the packer holds in flight, 1
+to 3, default 2.
+
+The ports, request formats, tile formats and ordering rules are given in
+the Berehynia-CMC interface specification. This document gives the
+structure behind them.
+
+2. Units
+========
+
+The RTL is made of the units in the following table, one module a file.
+
+======================  ====================================================  =============
+Unit                    Contents                                              Macros
+======================  ====================================================  =============
+``cmc``                 top: unit instances, reset fan-out, stations
+``cmc_l2_port``         west port registers, request queue, credit counters
+``cmc_cfg``             clear values, enables and locks, metadata base
+``cmc_dispatch``        request pipeline, hazard table, read descriptors,
+                        read command build, state update engine
+``cmc_meta_bank`` (x2)  tags and states, pseudo-LRU, fill, write-back,        6 x 128x64
+                        initialization walk, flush walk
+``cmc_wq``              write data queue and its routing                      1 x 64x256
+``cmc_merge``           32 merge slots, slot table, merge datapath            2 x 256x128,
+                                                                              1 x 256x32
+``cmc_packer``          ``PACK_TILES`` tile buffers, range detection,
+                        encoder, pass-through writes
+``cmc_rq``              DRAM read data queue                                  1 x 64x256
+``cmc_expander``        D2, D4, constant and uncompressed expansion
+``cmc_dram_port``       east port registers, command arbiter, skid
+                        buffers, read-return tag FIFO
+``cmc_xbar_pipe``       three 288-bit stations
+``cmc_station``         one pipeline register of a long bus
+``cmc_sram_*``          wrappers of the fakeram macros
+``cmc_clock_gate``      wrapper of the integrated clock gate cell
+======================  ====================================================  =============
+
+The macros are single-ported, with one read or one write a cycle, no bit
+mask, and read data valid in the cycle after the address is captured. The
+read data is not defined in any cycle that does not follow a read.
+
+3. Request pipeline
+===================
+
+3.1 Stages
+----------
+
+Requests are processed in order, one a cycle. The stages are given in the
+following table, for a READ that hits in the metadata cache.
+
+=====  ========  =============================================================
+Stage  Edge      Work
+=====  ========  =============================================================
+P1     1         request register at the west port
+P2     2         the bank's six macros capture the set; the hazard table and
+                 the requests in P2 and P3 are searched for the tile
+P3     3         tags compared, way and tile state selected, result registered
+P4     4         DRAM command built and registered mid-block
+P5     5         command arbitrated into the east port register
+=====  ========  =============================================================
+
+A request presented at ``l2_req`` in cycle 0 therefore reaches ``dram_cmd``
+in cycle 5. The request queue (8 entries, in ``cmc_l2_port``) holds every
+request from P1 until it commits in P3. The lookup is issued either from the
+P1 register, when the queue holds nothing older, or from the oldest request
+that has not been issued. A request commits in P3 when it hits and nothing
+holds it. A request that cannot commit (a miss, a full table, a hazard found
+late) is replayed: it and every younger request in flight are cancelled, and
+issue restarts from it. Its credit is returned when it commits.
+
+3.2 Holds
+---------
+
+A request is not issued while any of the following holds. Each is checked at
+issue, so that a request that waited reads the macros again when it goes.
+
+* A hazard table entry has its tile, unless it is a partial write, the entry
+  is an open merge slot and the slot still accepts writes.
+* A write request to its tile is in P2 or P3.
+* The state update engine holds its bank's macros in this cycle.
+* A CONFIG or FLUSH is waiting for earlier requests to complete, or a walk
+  runs.
+* Initialization has not ended.
+
+A request that reaches P3 is replayed when it misses, when it needs a hazard
+entry or merge slot and none is free, when it needs a read descriptor and
+the descriptor queue is full, or when its DRAM read cannot enter P4.
+
+3.3 Hazard table
+----------------
+
+The hazard table has 32 entries. An entry is taken when a write request with
+an effect commits in P3, and records the tile address, the bank, set and way
+of its metadata line, and whether it is a merge slot. Entry ``i`` is also
+merge slot ``i``. An entry is freed as follows:
+
+* a direct write to an uncompressed tile: when its last DRAM command has been
+  granted by the command arbiter;
+* a full-tile write or a merged tile: when the new state has been written to
+  the state macro.
+
+A line is pinned while any entry names its bank, set and way, and a pinned
+line is never chosen as a victim.
+
+3.4 State update
+----------------
+
+A state update is a read-modify-write of one 64-bit state word, and also sets
+the line's dirty bit in its tag word. The state update engine of each bank
+takes the bank's macros for two cycles: it reads the state word and the tag
+word, and writes both back. No lookup is issued to that bank in those two
+cycles. Updates are done one at a time per bank, in the order their
+completions arrive. Because a request to a tile with a pending update is
+held at issue, and every lookup that is issued reads the macros, no bypass
+of the state word is needed.
+
+3.5 Metadata miss
+-----------------
+
+On a miss the bank chooses a victim way: an invalid way first, else the
+pseudo-LRU way if it is not pinned, else the lowest unpinned way. With every
+way pinned it waits. If the victim is valid and dirty, its state word is
+read and written back (one WRITE of one sector). The line is then fetched
+(one READ of one sector). When the fill returns, the bank reads the tag
+word, and in the next cycle writes the tag word with the new tag, valid and
+clean, and the state word with the fill's bits [63:0]. The missed request is
+then replayed. Pseudo-LRU is a 3-bit tree per set, in flops, updated on each
+committed hit and on each fill.
+
+3.6 CONFIG and FLUSH
+--------------------
+
+A CONFIG or FLUSH waits in P1 until every earlier request has completed:
+the read descriptor queue is empty, every hazard entry is free and every
+write data beat owed to an earlier request has left the write queue. A
+CONFIG then writes its register, and commits. A FLUSH starts the flush walk
+in both banks: for each of the 128 sets each dirty way's state word is read
+and written back, and its dirty bit is cleared. A CONFIG of ``meta_base``
+runs the same walk and also clears every valid bit before it writes the
+register. The request commits when the last write-back command has been
+granted.
+
+4. Write path
+=============
+
+Write data enters ``cmc_wq`` from the west port register. The queue keeps
+its beats in arrival order in three parts: a flop stage of 4 entries, the
+64x256 macro, and a 2-entry output FIFO. A beat goes to the flop stage
+unless the macro holds data or the flop stage is full, in which case it goes
+to the macro. A beat arriving has priority on the macro's port, and the
+macro is read in the other cycles. The output FIFO takes from the flop stage
+first, and from the macro when the flop stage is empty. The queue holds 70
+beats, and 64 credits are given, so every beat the L2 sends has room.
+
+Beats leave the queue only against route descriptors, which the dispatch
+sends when a write request commits. A descriptor names the destination (the
+packer, to encode a full tile; the packer, to pass a direct write through;
+or a merge slot), the number of beats, the hazard entry and the fields that
+the destination needs. At hits, with the data already queued, a full tile's
+beats start to leave three cycles after its request was presented, one a
+cycle.
+
+Full tiles and direct writes travel east to the packer on the write path,
+through one mid-block station. The packer holds ``PACK_TILES`` tile buffers.
+A tile is written into a free buffer one sector a cycle, while the range of
+each channel and the constant test are reduced sector by sector. When the
+last sector is in, the format is chosen (interface specification, section
+5.2), and the buffer is emitted: a DRAM WRITE and its beats, one compressed
+sector a cycle, then a completion that carries the new state. A constant
+tile sends only the completion. With two buffers the next tile fills while
+the last is emitted, so full-tile writes stream at one sector a cycle; with
+one, a tile must be emitted before the next can fill.
+
+A direct write (a partial write to an uncompressed tile) passes through the
+packer in order with the tiles: one WRITE or WRITE_MASKED command for each
+sector, then a completion without a state.
+
+5. Merge
+========
+
+A partial write to a compressed tile opens a merge slot, which is the
+tile's hazard entry. The slot holds 8 sectors of data in the two 256x128
+macros (low and high halves) and 8 byte masks in the 256x32 macro, at
+addresses slot x 8 + row. The tile's old data is requested on the read
+return path as a read whose destination is the slot.
+
+* A write beat for the slot (from the write queue) is merged into the stored
+  sector: the sector and its mask are read, the new bytes replace the old,
+  and the result and the joined mask are written back.
+* An expanded sector of the old tile fills only the bytes whose mask bit is
+  clear, and its mask becomes all ones.
+* A later partial write to the same tile joins the slot while the slot
+  accepts writes. The slot counts the accepted writes whose data has not yet
+  arrived. It stops accepting writes when its first old sector arrives, and
+  once all 8 old sectors and every counted beat are in, the 8 merged sectors
+  are sent to the packer as a full tile, and the slot waits for the packer's
+  completion before it is freed.
+
+Sectors of the old tile have priority on the macro ports. Write beats wait
+for a free port cycle.
+
+6. Read path
+============
+
+When a READ commits, the dispatch writes a read descriptor (the format, the
+row mask, the clear value index, the first compressed or raw sector and the
+number of DRAM sectors, and the destination: L2 or a merge slot) into the
+descriptor queue of 128 entries, and sends the DRAM READ, if any, to the
+command arbiter. The DRAM port keeps a tag for each READ in a FIFO of 130
+entries (128 tile reads and one fill for each bank), and sends fill data to
+its bank and tile data to ``cmc_rq``.
+
+``cmc_rq`` has the same structure as the write queue. When it is empty, a
+beat passes through its bypass register. While its macro holds data,
+``dram_rdata_ready`` is low, so that its port can drain.
+
+The expander takes descriptors in order. For an uncompressed tile it passes
+the requested sectors and drops the others of the READ. For D2 and D4 it
+expands each compressed sector into the rows it holds and sends those that
+are requested, one a cycle. For a constant tile it makes the rows from the
+clear value with no DRAM data. It sends a beat to the L2 only against a
+read-data credit. The read return stages are given in the following table.
+
+=====  ==========================================================
+Stage  Work
+=====  ==========================================================
+R1     east port register
+R2     read queue bypass register, row select
+R3     base plus delta, output register of the expander
+R4     mid-block station
+R5     west port register
+=====  ==========================================================
+
+The first expanded sector therefore reaches ``l2_rdata`` 5 cycles after its
+compressed sector reached ``dram_rdata``.
+
+7. Reset
+========
+
+``rst_n`` is registered at the north edge and passed through one register
+for each unit, which that unit uses as its synchronous reset. Only control
+registers are reset. Data registers, the stations and the macros are not.
+The reset must be held for 8 cycles: 2 to reach the units, and the rest so
+that every pipeline stage is cleared with margin. After the release each
+bank clears the valid bits of its 128 sets, one set a cycle, and the credits
+are then returned.
+
+8. Unit interfaces
+==================
+
+8.1 Conventions
+---------------
+
+Every unit has ``clk`` and ``reset`` (active high, synchronous, from its own
+reset register). A stream is valid/ready: a beat moves in a cycle in which
+``*_valid`` and ``*_ready`` are both high. A pulse is one cycle high with no
+ready. Widths are in bits.
+
+8.2 Write queue and write path
+------------------------------
+
+``cmc_wq`` is given in the following table.
+
+=====================  ===  =====  ========================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ========================================
+``in_valid``           in   1      beat from the west port register
+``in_data``            in   256
+``credit_enable``      in   1      initialization has ended
+``credit_return``      out  1      pulse: return one write-data credit
+``route_valid``        in   1      route descriptor stream from dispatch
+``route_ready``        out  1
+``route_dest``         in   2      0 packer encode, 1 packer pass-through,
+                                   2 merge
+``route_beats``        in   4      beats of the request, 1 to 8
+``route_tag``          in   5      hazard entry or merge slot
+``route_sectors``      in   8      sector mask (WRITE_TILE) or one-hot
+``route_bytes``        in   32     byte mask (all ones for WRITE_TILE)
+``route_tile``         in   40     tile address
+``pack_valid``         out  1      write path beat to the packer
+``pack_ready``         in   1
+``pack_data``          out  256
+``pack_dest``          out  2      0 encode, 1 pass-through
+``pack_tag``           out  5
+``pack_row``           out  3      sector of this beat in the tile
+``pack_bytes``         out  32
+``pack_tile``          out  40
+``pack_last``          out  1      last beat of the request
+``merge_valid``        out  1      write beat to a merge slot
+``merge_ready``        in   1
+``merge_data``         out  256
+``merge_tag``          out  5
+``merge_row``          out  3
+``merge_bytes``        out  32
+=====================  ===  =====  ========================================
+
+The beat's row is the n-th set bit of ``route_sectors`` for its n-th beat.
+The ``pack_*`` stream passes through a ``cmc_station`` on its way east.
+
+8.3 Packer
+----------
+
+``cmc_packer`` takes the write path (``in_*``, as ``pack_*`` above) and
+merged tiles (``mt_*``), and gives DRAM writes and completions, as in the
+following table.
+
+=====================  ===  =====  ========================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ========================================
+``in_*``               in          write path stream, as ``pack_*``
+``mt_valid``           in   1      merged tile, 8 beats, rows 0 to 7
+``mt_ready``           out  1
+``mt_data``            in   256
+``mt_tag``             in   5
+``mt_tile``            in   40
+``mt_last``            in   1
+``clear_value``        in   256    8 x 32, value k at [32k+31:32k]
+``clear_enable``       in   8
+``cmd_valid``          out  1      write command to the arbiter
+``cmd_ready``          in   1      granted
+``cmd``                out  48     as ``dram_cmd``
+``cmd_beats``          out  4      data beats of the command
+``wd_valid``           out  1      write data, in command order
+``wd_ready``           in   1
+``wd_data``            out  256
+``done_valid``         out  1      completion to dispatch
+``done_ready``         in   1
+``done_tag``           out  5
+``done_has_state``     out  1      0 for a direct write
+``done_state``         out  4
+=====================  ===  =====  ========================================
+
+A completion is sent after the last command of its request has been granted.
+A tile is taken whole from one input before the next is started.
+
+8.4 DRAM port
+-------------
+
+``cmc_dram_port`` holds the east port registers and is given in the
+following table.
+
+=====================  ===  =====  ========================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ========================================
+``dram_*``                         the east ports of ``cmc``
+``rd_valid``           in   1      tile READ from dispatch (P4 register)
+``rd_ready``           out  1      granted into P5
+``rd_addr``            in   43
+``rd_len``             in   3
+``meta_valid``         in   2      metadata command of bank 0 and 1
+``meta_ready``         out  2      granted
+``meta_write``         in   2      1 write-back, 0 fill
+``meta_addr``          in   86     43 bits for each bank
+``meta_data``          in   128    64-bit state word for each bank
+``pk_*``               in          packer command and data, as in 8.3
+``fill_valid``         out  2      fill data for bank 0 and 1
+``fill_data``          out  64
+``rq_valid``           out  1      tile data to ``cmc_rq``
+``rq_data``            out  256
+``rq_space``           in   1      ``cmc_rq`` can take beats
+=====================  ===  =====  ========================================
+
+The arbiter gives reads priority, then metadata commands, then the packer,
+and grants at most one command a cycle into the port register. A tile READ
+presented to an idle port is granted in the same cycle, so it leaves the
+port register in the next. Every granted command precedes on ``dram_cmd``
+every command granted later. Write data beats leave in the order of the
+granted writes. ``dram_rdata_ready`` is registered from ``rq_space`` and
+from the tag FIFO, and a skid register takes the beat that arrives in the
+cycle after ready falls.
+
+8.5 Read queue and expander
+---------------------------
+
+``cmc_rq`` takes ``rq_valid`` and ``rq_data`` and gives an ``out_*``
+stream to the expander. ``cmc_expander`` is given in the following table.
+
+=====================  ===  =====  ========================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ========================================
+``desc_valid``         in   1      read descriptor from dispatch
+``desc_ready``         out  1
+``desc_dest``          in   1      0 L2, 1 merge slot
+``desc_slot``          in   5
+``desc_format``        in   2      0 raw, 1 constant, 2 D2, 3 D4
+``desc_clear``         in   3      clear value index
+``desc_rows``          in   8      rows to send
+``desc_first``         in   3      first DRAM sector of the READ
+``desc_count``         in   4      DRAM sectors to take, 0 to 8
+``in_valid``           in   1      data from ``cmc_rq``
+``in_ready``           out  1
+``in_data``            in   256
+``clear_value``        in   256
+``credit``             in   1      pulse: one read-data credit
+``out_valid``          out  1      expanded sector, R3 register
+``out_data``           out  256
+``out_dest``           out  1
+``out_slot``           out  5
+``out_row``            out  3
+``out_last``           out  1      last beat of the descriptor
+``done``               out  1      pulse: a descriptor has finished
+=====================  ===  =====  ========================================
+
+The read return goes west through one station (R4) with no ready. Beats for
+the L2 are taken by the west port register (R5), and beats for a merge slot
+by ``cmc_merge``, which always accepts them.
