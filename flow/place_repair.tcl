@@ -1,0 +1,11 @@
+# ===========================================================================
+# place_repair.tcl : setup repair on the global placement
+# ===========================================================================
+# The flow repairs only slew and load before the clock tree. Setup is repaired
+# here as well, so the placed netlist is the one that timing closure starts
+# from and legalization sees the new cells.
+
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+report_worst_slack -max
+report_tns
