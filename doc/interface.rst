@@ -150,7 +150,11 @@ until the next reset: a later CONFIG of that clear value is ignored. Clearing
 an enable bit stops new constant encodings with that value only. Tiles stored
 as constant keep expanding to the value they were encoded with, because that
 value cannot change before reset. After reset, DRAM contents and metadata are
-undefined to ``cmc`` until software writes them.
+undefined to ``cmc`` until software writes them. A change of ``meta_base``
+writes back the lines of the old region, but the controller may order those
+write-backs and the first fills from the new region either way, because
+they touch different sectors. The new region must therefore hold valid
+metadata before the CONFIG is sent.
 
 4. DRAM interface
 =================
@@ -272,7 +276,7 @@ write. Its result is given in the following table.
 ===============  ==============================================================
 Tile state       Result
 ===============  ==============================================================
-0                written straight to DRAM; the state stays 0. WRITE with all
+0, 11 to 15     written straight to DRAM; the state is unchanged. WRITE with all
                  32 bytes set: one WRITE of one sector. WRITE with fewer
                  bytes: one WRITE_MASKED. WRITE_TILE: one WRITE of one sector
                  for each sector set, in ascending order.

@@ -100,14 +100,23 @@ issue, so that a request that waited reads the macros again when it goes.
 * A hazard table entry has its tile, unless it is a partial write, the entry
   is an open merge slot and the slot still accepts writes.
 * A write request to its tile is in P2 or P3.
-* The state update engine holds its bank's macros in this cycle.
+* The state update engine or the line engine (section 3.5) holds its
+  bank's macros in this cycle.
 * A CONFIG or FLUSH is waiting for earlier requests to complete, or a walk
   runs.
+* A metadata miss is being handled.
 * Initialization has not ended.
 
+The macros of the candidate's bank are read in every cycle in which a
+candidate waits, whether or not the table holds it, so that the table search
+stays off the macro address path. Only initialization, a miss, a walk and a
+waiting CONFIG or FLUSH stop these reads.
+
 A request that reaches P3 is replayed when it misses, when it needs a hazard
-entry or merge slot and none is free, when it needs a read descriptor and
-the descriptor queue is full, or when its DRAM read cannot enter P4.
+entry or merge slot and none is free, when it needs a read descriptor and the
+descriptor queue is full, when its DRAM read cannot enter P4 (two registers),
+when its route descriptor cannot be queued (two registers), or when the merge
+slot it joins has stopped accepting writes.
 
 3.3 Hazard table
 ----------------
@@ -115,7 +124,10 @@ the descriptor queue is full, or when its DRAM read cannot enter P4.
 The hazard table has 32 entries. An entry is taken when a write request with
 an effect commits in P3, and records the tile address, the bank, set and way
 of its metadata line, and whether it is a merge slot. Entry ``i`` is also
-merge slot ``i``. An entry is freed as follows:
+merge slot ``i``. Every WRITE takes an entry, also one with an empty byte
+mask, so that its data beat leaves the write queue by the usual route. To an
+uncompressed tile such a WRITE gives a WRITE_MASKED that enables no byte.
+An entry is freed as follows:
 
 * a direct write to an uncompressed tile: when its last DRAM command has been
   granted by the command arbiter;
@@ -135,15 +147,24 @@ word, and writes both back. No lookup is issued to that bank in those two
 cycles. Updates are done one at a time per bank, in the order their
 completions arrive. Because a request to a tile with a pending update is
 held at issue, and every lookup that is issued reads the macros, no bypass
-of the state word is needed.
+of the state word is needed. The dispatch passes a completion that carries a
+state to its bank only when the engines of both banks are free, which keeps
+the table lookup of the bank off the packer's ready path. A bank's line
+engine (initialization, miss, fill and walk) goes before its state update
+engine on the macros, and the update engine starts only in a cycle in which
+the line engine asks for nothing.
 
 3.5 Metadata miss
 -----------------
 
-On a miss the bank chooses a victim way: an invalid way first, else the
-pseudo-LRU way if it is not pinned, else the lowest unpinned way. With every
-way pinned it waits. If the victim is valid and dirty, its state word is
-read and written back (one WRITE of one sector). The line is then fetched
+On a miss the bank reads the set's tag words and chooses a victim way: an
+invalid way first, else the pseudo-LRU way if it is not pinned, else the
+lowest unpinned way. With every way pinned it waits. The pinned ways come
+from the hazard table one cycle late, which is safe because no entry is
+taken while a miss is handled. The victim's tag word and state word are then
+read again, because a state update may have set its dirty bit after the
+first read and then released the line. If the victim is valid and dirty, its
+state word is written back (one WRITE of one sector). The line is then fetched
 (one READ of one sector). When the fill returns, the bank reads the tag
 word, and in the next cycle writes the tag word with the new tag, valid and
 clean, and the state word with the fill's bits [63:0]. The missed request is
@@ -154,9 +175,11 @@ committed hit and on each fill.
 --------------------
 
 A CONFIG or FLUSH waits in P1 until every earlier request has completed:
-the read descriptor queue is empty, every hazard entry is free and every
-write data beat owed to an earlier request has left the write queue. A
-CONFIG then writes its register, and commits. A FLUSH starts the flush walk
+P2 and P3 are empty, the read descriptor queue is empty, every hazard entry
+is free and every write data beat owed to an earlier request has left the
+write queue. P2 and P3 must be empty too, because a write in P3 has no
+hazard entry yet. Without that rule a FLUSH could walk a clean line while
+a WRITE_TILE in P3 still has its state update to come. A CONFIG then writes its register, and commits. A FLUSH starts the flush walk
 in both banks: for each of the 128 sets each dirty way's state word is read
 and written back, and its dirty bit is cleared. A CONFIG of ``meta_base``
 runs the same walk and also clears every valid bit before it writes the
@@ -173,7 +196,11 @@ unless the macro holds data or the flop stage is full, in which case it goes
 to the macro. A beat arriving has priority on the macro's port, and the
 macro is read in the other cycles. The output FIFO takes from the flop stage
 first, and from the macro when the flop stage is empty. The queue holds 70
-beats, and 64 credits are given, so every beat the L2 sends has room.
+beats, and 64 credits are given, so every beat the L2 sends has room. The 64
+credits of initialization and the credits of departed beats wait in one
+pending count, and one credit a cycle is returned from it while the macro
+holds no data. Each flop stage entry and each output FIFO entry loads
+through a clock gate of its own, and the same structure serves ``cmc_rq``.
 
 Beats leave the queue only against route descriptors, which the dispatch
 sends when a write request commits. A descriptor names the destination (the
@@ -184,19 +211,31 @@ beats start to leave three cycles after its request was presented, one a
 cycle.
 
 Full tiles and direct writes travel east to the packer on the write path,
-through one mid-block station. The packer holds ``PACK_TILES`` tile buffers.
-A tile is written into a free buffer one sector a cycle, while the range of
-each channel and the constant test are reduced sector by sector. When the
-last sector is in, the format is chosen (interface specification, section
-5.2), and the buffer is emitted: a DRAM WRITE and its beats, one compressed
-sector a cycle, then a completion that carries the new state. A constant
-tile sends only the completion. With two buffers the next tile fills while
-the last is emitted, so full-tile writes stream at one sector a cycle; with
-one, a tile must be emitted before the next can fill.
+through one mid-block station. The packer holds ``PACK_TILES`` tile buffers,
+which the requests take in turn. A tile is written into its buffer one
+sector a cycle, while the minimum and maximum of each channel are reduced in
+two register stages. The format (interface specification, section 5.2) is
+therefore chosen two cycles after the last sector is in. The tile is then
+emitted: a DRAM WRITE and its beats, one compressed sector a cycle, and a
+completion that carries the new state once the WRITE has been granted. A
+constant tile sends only the completion.
+
+A buffer row is free again as soon as the beat that reads it has been
+encoded, so the next tile of a buffer fills behind the emission of the
+last. With two buffers, full-tile writes stream at one sector a cycle in
+every format. With one, the next tile waits for the rows of the last, and a
+stream of uncompressed tiles runs at about two thirds of a sector a cycle.
+Each request also holds one of ``PACK_TILES`` + 1 records (tag, tile
+address, format, base) from its first beat until its beats and its
+completion are out. Every buffer row and every record loads through a clock
+gate of its own. A merged tile and a write path request are each taken
+whole, and when both wait the packer takes them in turn.
 
 A direct write (a partial write to an uncompressed tile) passes through the
-packer in order with the tiles: one WRITE or WRITE_MASKED command for each
-sector, then a completion without a state.
+packer in order with the tiles, in a buffer and a record like a tile: one
+WRITE or WRITE_MASKED command for each sector, then a completion without a
+state. At most 34 beats are owed to granted packer commands at any time,
+which bounds the count in the DRAM port.
 
 5. Merge
 ========
@@ -219,8 +258,21 @@ return path as a read whose destination is the slot.
   are sent to the packer as a full tile, and the slot waits for the packer's
   completion before it is freed.
 
-Sectors of the old tile have priority on the macro ports. Write beats wait
-for a free port cycle.
+Sectors of the old tile have priority on the macro ports, then the reads of
+a merged tile. Write beats wait for a free port cycle.
+
+A flag for each row of each slot (256 flops) records the rows that hold
+written bytes, and is cleared when the slot opens, so that the masks of a
+new slot need no clearing. An old sector or a write beat whose row holds no
+written byte is written in one cycle, and its mask with it. Either one takes
+two cycles when its row already holds written bytes: the row and its mask
+are read, and the merged row is written. The expander sends old sectors one
+a cycle and has no ready, so the merge keeps a buffer of 5 old sectors, and
+the dispatch lets a merge read into the expander only when that buffer is
+empty and the last old sector of the merge read before it has arrived. One
+tile at two cycles a sector leaves at most 5 sectors in the buffer. The
+merged rows are read one every three cycles into a register that drives
+``mt_*``, and the tile address is taken from the slot's hazard entry.
 
 6. Read path
 ============
@@ -242,7 +294,13 @@ the requested sectors and drops the others of the READ. For D2 and D4 it
 expands each compressed sector into the rows it holds and sends those that
 are requested, one a cycle. For a constant tile it makes the rows from the
 clear value with no DRAM data. It sends a beat to the L2 only against a
-read-data credit. The read return stages are given in the following table.
+read-data credit, which it counts up to 255. A DRAM sector with no requested
+row is dropped in one cycle, and a compressed sector stays at the read queue
+output until its last requested row has been sent. The expander holds one
+waiting descriptor besides the current one, so that READs of one sector
+follow each other with no gap. The row select and the base plus delta sums
+both lie between the R2 and R3 registers. The read return stages are given
+in the following table.
 
 =====  ==========================================================
 Stage  Work
@@ -265,8 +323,9 @@ for each unit, which that unit uses as its synchronous reset. Only control
 registers are reset. Data registers, the stations and the macros are not.
 The reset must be held for 8 cycles: 2 to reach the units, and the rest so
 that every pipeline stage is cleared with margin. After the release each
-bank clears the valid bits of its 128 sets, one set a cycle, and the credits
-are then returned.
+bank clears the valid bits and the pseudo-LRU bits of its 128 sets, one set
+a cycle, and the credits are then returned. The first request credit comes
+132 cycles after ``rst_n`` rises.
 
 8. Unit interfaces
 ==================
@@ -275,9 +334,10 @@ are then returned.
 ---------------
 
 Every unit has ``clk`` and ``reset`` (active high, synchronous, from its own
-reset register). A stream is valid/ready: a beat moves in a cycle in which
-``*_valid`` and ``*_ready`` are both high. A pulse is one cycle high with no
-ready. Widths are in bits.
+reset register), except ``cmc_xbar_pipe``, which has ``clk`` only because its
+stations are not reset. A stream is valid/ready: a beat moves in a cycle in
+which ``*_valid`` and ``*_ready`` are both high. A pulse is one cycle high with
+no ready. Widths are in bits.
 
 8.2 Write queue and write path
 ------------------------------
@@ -289,6 +349,7 @@ Port                   Dir  Width  Function
 =====================  ===  =====  ========================================
 ``in_valid``           in   1      beat from the west port register
 ``in_data``            in   256
+``scan_en``            in   1      opens the queue clock gates
 ``credit_enable``      in   1      initialization has ended
 ``credit_return``      out  1      pulse: return one write-data credit
 ``route_valid``        in   1      route descriptor stream from dispatch
@@ -339,6 +400,7 @@ Port                   Dir  Width  Function
 ``mt_last``            in   1
 ``clear_value``        in   256    8 x 32, value k at [32k+31:32k]
 ``clear_enable``       in   8
+``scan_en``            in   1      opens the packer clock gates
 ``cmd_valid``          out  1      write command to the arbiter
 ``cmd_ready``          in   1      granted
 ``cmd``                out  48     as ``dram_cmd``
@@ -366,6 +428,7 @@ following table.
 Port                   Dir  Width  Function
 =====================  ===  =====  ========================================
 ``dram_*``                         the east ports of ``cmc``
+``scan_en``            in   1      opens the station clock gates
 ``rd_valid``           in   1      tile READ from dispatch (P4 register)
 ``rd_ready``           out  1      granted into P5
 ``rd_addr``            in   43
@@ -375,7 +438,13 @@ Port                   Dir  Width  Function
 ``meta_write``         in   2      1 write-back, 0 fill
 ``meta_addr``          in   86     43 bits for each bank
 ``meta_data``          in   128    64-bit state word for each bank
-``pk_*``               in          packer command and data, as in 8.3
+``pk_cmd_valid``       in   1      packer command, as ``cmd_*`` in 8.3
+``pk_cmd_ready``       out  1
+``pk_cmd``             in   48
+``pk_cmd_beats``       in   4
+``pk_wd_valid``        in   1      packer write data, as ``wd_*`` in 8.3
+``pk_wd_ready``        out  1
+``pk_wd_data``         in   256
 ``fill_valid``         out  2      fill data for bank 0 and 1
 ``fill_data``          out  64
 ``rq_valid``           out  1      tile data to ``cmc_rq``
@@ -388,15 +457,36 @@ and grants at most one command a cycle into the port register. A tile READ
 presented to an idle port is granted in the same cycle, so it leaves the
 port register in the next. Every granted command precedes on ``dram_cmd``
 every command granted later. Write data beats leave in the order of the
-granted writes. ``dram_rdata_ready`` is registered from ``rq_space`` and
-from the tag FIFO, and a skid register takes the beat that arrives in the
-cycle after ready falls.
+granted writes. A count of the packer beats owed by granted commands lets
+``pk_wd_*`` through. A metadata write-back is granted only when that count
+is zero, and its beat enters the write data station in the cycle of the
+grant, so it needs no buffer of its own. While a write-back waits, the
+packer is not granted.
+
+The command and write data ports each leave through a two-entry skid
+station, so ``dram_cmd_ready`` and ``dram_wdata_ready`` reach only the
+station registers. ``dram_rdata_ready`` is registered from ``rq_space`` and
+from a non-empty tag FIFO. The read queue accepts every beat, so the beats
+still in flight when ready falls need no skid register.
 
 8.5 Read queue and expander
 ---------------------------
 
-``cmc_rq`` takes ``rq_valid`` and ``rq_data`` and gives an ``out_*``
-stream to the expander. ``cmc_expander`` is given in the following table.
+``cmc_rq`` is given in the following table.
+
+=====================  ===  =====  ========================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ========================================
+``in_valid``           in   1      ``rq_valid`` of the DRAM port
+``in_data``            in   256    ``rq_data``
+``in_space``           out  1      ``rq_space``: the macro holds no data
+``scan_en``            in   1      opens the queue clock gates
+``out_valid``          out  1      R2 register, to the expander
+``out_ready``          in   1
+``out_data``           out  256
+=====================  ===  =====  ========================================
+
+``cmc_expander`` is given in the following table.
 
 =====================  ===  =====  ========================================
 Port                   Dir  Width  Function
@@ -427,3 +517,29 @@ Port                   Dir  Width  Function
 The read return goes west through one station (R4) with no ready. Beats for
 the L2 are taken by the west port register (R5), and beats for a merge slot
 by ``cmc_merge``, which always accepts them.
+
+8.6 Stations
+------------
+
+``cmc_station`` is one pipeline register of a long bus. Its parameters are
+``WIDTH`` and ``READY``. With ``READY`` = 0 it registers ``in_valid`` and
+``in_data``, ``in_ready`` is high and ``out_ready`` is not used. With
+``READY`` = 1 it is a two-entry skid buffer that keeps one beat a cycle,
+``in_ready`` is driven from a register, and its two data registers load
+through clock gates. Its ports are given in the following table.
+
+=====================  ===  =====  ========================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ========================================
+``in_valid``           in   1
+``in_ready``           out  1
+``in_data``            in   WIDTH
+``out_valid``          out  1
+``out_ready``          in   1
+``out_data``           out  WIDTH
+``scan_en``            in   1      opens the clock gates (``READY`` = 1)
+=====================  ===  =====  ========================================
+
+Only the valid and skid state is reset. ``cmc_xbar_pipe`` has ``xbar_in``
+and ``xbar_out`` (288 bits) and three registers, ``stage_west``,
+``stage_middle`` and ``stage_east``.
