@@ -159,17 +159,36 @@ module cmc_l2_port (
     // -----------------------------------------------------------------------
     // Request credits
     // -----------------------------------------------------------------------
-    logic [3:0] initial_credits;
+    // A commit can meet an initial credit in the same cycle, so credits are
+    // counted and returned one pulse a cycle.
+    logic       initial_loaded;
+    logic [3:0] credits_owed;
+    logic [3:0] credits_next;
+
+    always_comb begin
+        credits_next = credits_owed;
+        if (credits_owed != 4'd0) begin
+            credits_next = credits_next - 4'd1;
+        end
+        if (commit) begin
+            credits_next = credits_next + 4'd1;
+        end
+        if (init_done && !initial_loaded) begin
+            credits_next = credits_next + 4'(QUEUE_DEPTH);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            initial_credits <= 4'd0;
-            req_credit      <= 1'b0;
+            initial_loaded <= 1'b0;
+            credits_owed   <= 4'd0;
+            req_credit     <= 1'b0;
         end else begin
-            if (init_done && (initial_credits != 4'(QUEUE_DEPTH))) begin
-                initial_credits <= initial_credits + 4'd1;
+            if (init_done) begin
+                initial_loaded <= 1'b1;
             end
-            req_credit <= commit || (init_done && (initial_credits != 4'(QUEUE_DEPTH)));
+            credits_owed <= credits_next;
+            req_credit   <= (credits_owed != 4'd0);
         end
     end
 
