@@ -188,7 +188,7 @@ write commands, each command's beats in ascending sector order, and may be
 sent before, with or after their command. Read data beats return in the
 order of the READ commands, each in ascending sector order.
 ``dram_rdata_ready`` is flow control and may be low for any number of
-cycles. Up to 128 READ commands of tile data may be outstanding, plus one
+cycles. Up to 130 READ commands of tile data may be outstanding, plus one
 metadata fill for each bank.
 
 4.3 Ordering contract

@@ -280,14 +280,49 @@ merged rows are read one every three cycles into a register that drives
 When a READ commits, the dispatch writes a read descriptor (the format, the
 row mask, the clear value index, the first compressed or raw sector and the
 number of DRAM sectors, and the destination: L2 or a merge slot) into the
-descriptor queue of 128 entries, and sends the DRAM READ, if any, to the
-command arbiter. The DRAM port keeps a tag for each READ in a FIFO of 130
-entries (128 tile reads and one fill for each bank), and sends fill data to
-its bank and tile data to ``cmc_rq``.
+descriptor queue of 131 entries, and sends the DRAM READ, if any, to the
+command arbiter. The DRAM port keeps a tag for each READ in a FIFO of 132
+entries (130 tile reads and one fill for each bank), and sends fill data to
+its bank and tile data to ``cmc_rq``. It grants a tile READ only while fewer
+than 130 tile READs hold a tag, and a tag is freed in the cycle the READ's
+last beat leaves the east port register.
+
+Both sizes follow from a stream of single-sector READs, one a cycle, at a
+DRAM round trip of T cycles from the command's acceptance to its first data.
+The steps of a READ that commits in cycle t are given in the following
+table.
+
+==========================================  ==========
+Step                                        Cycle
+==========================================  ==========
+commit in P3, descriptor written            t
+P4 register, READ granted, tag taken        t + 1
+command accepted at ``dram_cmd``            t + 2
+data valid at ``dram_rdata``                t + 2 + T
+R1, tag freed                               t + 3 + T
+R2, sector taken by the expander            t + 4 + T
+==========================================  ==========
+
+When the READ of cycle t frees its tag, it and the T + 1 READs committed
+after it hold T + 2 tags, and the READ of cycle t + 2 + T takes the freed
+place in the same cycle. The limit of T + 2 = 130 therefore lets a READ be
+granted in every cycle at T = 128. A descriptor leaves the queue for the
+dispatch's output register two cycles before its sector reaches the
+expander, so T + 2 descriptors are queued when the next READ commits, and
+T + 3 = 131 entries are needed. With either one smaller, a READ fails in P3
+or waits in P4 once in every round trip, and each replay costs several
+cycles. A controller that returns data without delay sees at most T = 128
+READs open. One that holds read data back can see 130, which is the limit
+given in the interface specification.
 
 ``cmc_rq`` has the same structure as the write queue. When it is empty, a
-beat passes through its bypass register. While its macro holds data,
-``dram_rdata_ready`` is low, so that its port can drain.
+beat passes through its bypass register. While its macro holds more than
+one unread beat, ``dram_rdata_ready`` is low, so that its port can drain.
+Ready rises when one unread beat is left, because a beat let in then
+arrives two cycles later, behind the last beat of the macro. A ready that
+waited for an empty macro would leave the expander without a sector for up
+to two cycles after each drain, which tile reads of mixed formats meet
+often.
 
 The expander takes descriptors in order. For an uncompressed tile it passes
 the requested sectors and drops the others of the READ. For D2 and D4 it
@@ -455,13 +490,14 @@ Port                   Dir  Width  Function
 The arbiter gives reads priority, then metadata commands, then the packer,
 and grants at most one command a cycle into the port register. A tile READ
 presented to an idle port is granted in the same cycle, so it leaves the
-port register in the next. Every granted command precedes on ``dram_cmd``
-every command granted later. Write data beats leave in the order of the
-granted writes. A count of the packer beats owed by granted commands lets
-``pk_wd_*`` through. A metadata write-back is granted only when that count
-is zero, and its beat enters the write data station in the cycle of the
-grant, so it needs no buffer of its own. While a write-back waits, the
-packer is not granted.
+port register in the next. A tile READ that waits for a tag (section 6)
+holds back the other commands too, so that no later write to its tile can
+pass it. Every granted command precedes on ``dram_cmd`` every command
+granted later. Write data beats leave in the order of the granted writes. A
+count of the packer beats owed by granted commands lets ``pk_wd_*`` through.
+A metadata write-back is granted only when that count is zero, and its beat
+enters the write data station in the cycle of the grant, so it needs no
+buffer of its own. While a write-back waits, the packer is not granted.
 
 The command and write data ports each leave through a two-entry skid
 station, so ``dram_cmd_ready`` and ``dram_wdata_ready`` reach only the
@@ -479,7 +515,8 @@ Port                   Dir  Width  Function
 =====================  ===  =====  ========================================
 ``in_valid``           in   1      ``rq_valid`` of the DRAM port
 ``in_data``            in   256    ``rq_data``
-``in_space``           out  1      ``rq_space``: the macro holds no data
+``in_space``           out  1      ``rq_space``: at most one unread macro
+                                   beat
 ``scan_en``            in   1      opens the queue clock gates
 ``out_valid``          out  1      R2 register, to the expander
 ``out_ready``          in   1

@@ -115,7 +115,10 @@ module cmc_dispatch (
     localparam logic [1:0] DEST_MERGE  = 2'd2;
 
     localparam int ENTRIES    = 32;
-    localparam int DESC_DEPTH = 128;
+
+    // One single-sector READ a cycle at a 128-cycle DRAM round trip keeps
+    // 130 descriptors queued, and one entry more takes the next commit.
+    localparam int DESC_DEPTH = 131;
 
     // =======================================================================
     // Helpers
@@ -777,7 +780,6 @@ module cmc_dispatch (
     logic        old_inflight;
 
     assign desc_push = p3_valid && lookup_commit && need_desc;
-    assign desc_used = desc_tail - desc_head;
     assign desc_take = desc_valid && desc_ready;
     assign desc_load = (desc_used != 8'd0) && (!out_valid || desc_take);
 
@@ -785,11 +787,11 @@ module cmc_dispatch (
     // moves the tail.
     always_ff @(posedge clk) begin
         if (desc_space) begin
-            desc_memory[desc_tail[6:0]] <= {kind_open, p3_state, kind_open ? {3'd0, free_index} : p3_rows};
+            desc_memory[desc_tail] <= {kind_open, p3_state, kind_open ? {3'd0, free_index} : p3_rows};
         end
     end
 
-    assign desc_next         = desc_memory[desc_head[6:0]];
+    assign desc_next         = desc_memory[desc_head];
     assign desc_next_format  = format_of(desc_next[11:8]);
     assign desc_next_rows    = desc_next[12] ? 8'hFF : desc_next[7:0];
     assign desc_next_sectors = sectors_of(desc_next_rows, desc_next_format);
@@ -799,15 +801,16 @@ module cmc_dispatch (
         if (reset) begin
             desc_head        <= 8'd0;
             desc_tail        <= 8'd0;
+            desc_used        <= 8'd0;
             out_valid        <= 1'b0;
             old_inflight     <= 1'b0;
             desc_outstanding <= 8'd0;
         end else begin
             if (desc_push) begin
-                desc_tail <= desc_tail + 8'd1;
+                desc_tail <= (desc_tail == 8'(DESC_DEPTH - 1)) ? 8'd0 : desc_tail + 8'd1;
             end
             if (desc_load) begin
-                desc_head <= desc_head + 8'd1;
+                desc_head <= (desc_head == 8'(DESC_DEPTH - 1)) ? 8'd0 : desc_head + 8'd1;
                 out_valid <= 1'b1;
             end else if (desc_take) begin
                 out_valid <= 1'b0;
@@ -817,6 +820,7 @@ module cmc_dispatch (
             end else if (old_last) begin
                 old_inflight <= 1'b0;
             end
+            desc_used        <= desc_used + {7'd0, desc_push} - {7'd0, desc_load};
             desc_outstanding <= desc_outstanding + {7'd0, desc_push} - {7'd0, desc_done};
         end
     end

@@ -46,8 +46,11 @@ module cmc_dram_port (
     localparam logic [1:0] OP_READ  = 2'd0;
     localparam logic [1:0] OP_WRITE = 2'd1;
 
-    // Tag codes: a tile READ is {0, len}, a fill is {1, 0, 0, bank}.
-    localparam int TAG_DEPTH = 129;
+    // Tag codes: a tile READ is {0, len}, a fill is {1, 0, 0, bank}. The
+    // tile READ limit is the 128-cycle round trip plus the command station
+    // and the read data register, so one READ a cycle is never held back.
+    localparam int TILE_READS = 130;
+    localparam int TAG_DEPTH  = TILE_READS + 1;
 
     // -----------------------------------------------------------------------
     // Output stations
@@ -103,6 +106,7 @@ module cmc_dram_port (
     logic        rd_grant;
     logic        pk_grant;
     logic [5:0]  owed_beats;
+    logic        tile_room;
 
     // Round robin between the banks, so a flush walk in one cannot hold
     // off the other.
@@ -116,8 +120,10 @@ module cmc_dram_port (
     // so its own beat can enter the write station at once.
     assign meta_go = !meta_is_write || ((owed_beats == 6'd0) && wd_in_ready);
 
-    assign rd_ready     = cmd_in_ready;
-    assign rd_grant     = rd_valid && cmd_in_ready;
+    // A READ held at the limit still holds back the other commands, so that
+    // no later write to its tile can pass it.
+    assign rd_ready     = cmd_in_ready && tile_room;
+    assign rd_grant     = rd_valid && rd_ready;
     assign meta_grant   = cmd_in_ready && !rd_valid && meta_any && meta_go;
     assign pk_cmd_ready = cmd_in_ready && !rd_valid && !meta_any;
     assign pk_grant     = pk_cmd_valid && pk_cmd_ready;
@@ -185,6 +191,8 @@ module cmc_dram_port (
     logic       head_from_store;
     logic       head_from_push;
     logic       store_push;
+    logic       tile_pop;
+    logic [7:0] tile_count;
 
     logic         return_valid;
     logic [255:0] return_data;
@@ -195,6 +203,7 @@ module cmc_dram_port (
 
     assign head_last       = head_code[3] || (head_beat == head_code[2:0]);
     assign head_free       = !head_valid || (return_valid && head_last);
+    assign tile_pop        = return_valid && head_last && !head_code[3];
     assign head_from_store = head_free && (store_count != 8'd0);
     assign head_from_push  = head_free && (store_count == 8'd0) && tag_push;
     assign store_push      = tag_push && !head_from_push;
@@ -222,6 +231,18 @@ module cmc_dram_port (
             end
         end
     end
+
+    // Tile READs in flight, from the grant until the last beat frees its
+    // tag. A grant may take the place freed in the same cycle.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            tile_count <= 8'd0;
+        end else begin
+            tile_count <= tile_count + {7'd0, rd_grant} - {7'd0, tile_pop};
+        end
+    end
+
+    assign tile_room = (tile_count != 8'(TILE_READS)) || tile_pop;
 
     always_ff @(posedge clk) begin
         if (store_push) begin

@@ -439,9 +439,16 @@ module cmc_meta_bank #(
     logic [63:0] update_word;
     logic [31:0] new_tag_half;
 
+    // Fields are written through constant selects only. A variable part
+    // select on the left is read by the mutation flow as an out-of-range
+    // shift, which Verilator simulates as zeros.
     always_comb begin
-        update_word                     = state_rdata[operation_way];
-        update_word[4*engine_tile +: 4] = engine_state_value;
+        update_word = state_rdata[operation_way];
+        for (int t = 0; t < 16; t++) begin
+            if (engine_tile == 4'(t)) begin
+                update_word[4*t +: 4] = engine_state_value;
+            end
+        end
     end
 
     assign new_tag_half = {2'b00, 1'b0, 1'b1, miss_tag_register};
@@ -458,7 +465,11 @@ module cmc_meta_bank #(
                     tag_wdata[m][32*operation_way[0] + DIRTY_BIT] = 1'b1;
                 end
                 OP_FILL_WRITE: begin
-                    tag_wdata[m][32*operation_way[0] +: 32] = new_tag_half;
+                    if (operation_way[0]) begin
+                        tag_wdata[m][63:32] = new_tag_half;
+                    end else begin
+                        tag_wdata[m][31:0] = new_tag_half;
+                    end
                 end
                 OP_WALK_WRITE: begin
                     tag_wdata[m]                 = walk_tags[m];

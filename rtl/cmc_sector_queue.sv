@@ -15,6 +15,7 @@ module cmc_sector_queue (
     output logic [255:0] out_data,
 
     output logic         macro_held,
+    output logic         macro_almost_empty,
 
     output logic         ram_ce,
     output logic         ram_we,
@@ -56,6 +57,8 @@ module cmc_sector_queue (
     assign pop        = (out_count != 2'd0) && out_ready;
     assign out_kept   = out_count - {1'b0, pop};
     assign macro_held = (macro_unread != 7'd0) || read_pending;
+
+    assign macro_almost_empty = macro_unread <= 7'd1;
 
     // The flop stage never holds data while a macro read is in flight, so
     // at most one beat enters the output FIFO in a cycle.

@@ -63,19 +63,20 @@ module cmc_wq (
     );
 
     cmc_sector_queue u_queue (
-        .clk        (clk),
-        .reset      (reset),
-        .scan_en    (scan_en),
-        .in_valid   (in_valid),
-        .in_data    (in_data),
-        .out_valid  (beat_valid),
-        .out_ready  (beat_ready),
-        .out_data   (beat_data),
-        .macro_held (macro_held),
-        .ram_ce     (ram_ce),
-        .ram_we     (ram_we),
-        .ram_addr   (ram_addr),
-        .ram_rdata  (ram_rdata)
+        .clk                (clk),
+        .reset              (reset),
+        .scan_en            (scan_en),
+        .in_valid           (in_valid),
+        .in_data            (in_data),
+        .out_valid          (beat_valid),
+        .out_ready          (beat_ready),
+        .out_data           (beat_data),
+        .macro_held         (macro_held),
+        .macro_almost_empty (),
+        .ram_ce             (ram_ce),
+        .ram_we             (ram_we),
+        .ram_addr           (ram_addr),
+        .ram_rdata          (ram_rdata)
     );
 
     // -----------------------------------------------------------------------
