@@ -47,6 +47,12 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 # ---------------------------------------------------------------------------
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# The global route log is read by the gate ahead of detailed routing.
+ROUTE_GATE = tools/route_gate.sh
+
+# Layer range of the clock trunk, which only the router's own command sets.
+export TRUNK_LAYERS_TCL = $(PROJECT_DIR)/tools/trunk_layers.tcl
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
