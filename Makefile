@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile : cmc block build, synthesis through placement
+# Makefile : cmc block build, synthesis to GDS and sign-off
 # ===========================================================================
 
 SHELL         := /bin/bash
@@ -34,14 +34,42 @@ MACRO_LEF_FILES := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 LAYOUT_WORK    := $(PROJECT_DIR)/$(BUILD_DIR)/layout
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/cmc/base
+LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/cmc/base
+LAYOUT_LOGS    := $(LAYOUT_WORK)/logs/asap7/cmc/base
 FLOORPLAN_DEF  := $(BUILD_DIR)/cmc_floorplan.def
 PLACED_DEF     := $(BUILD_DIR)/cmc_placed.def
 PLACED_PNG     := $(BUILD_DIR)/cmc_placed.png
+CTS_DEF        := $(BUILD_DIR)/cmc_cts.def
+GROUTE_REPORT  := $(BUILD_DIR)/cmc_groute.rpt
+CONGESTION_PNG := $(BUILD_DIR)/cmc_congestion.png
+ROUTED_DEF     := $(BUILD_DIR)/cmc_routed.def
+ROUTED_PNG     := $(BUILD_DIR)/cmc_routed.png
+FINISHED_GDS   := $(LAYOUT_RESULTS)/6_final.gds
+CLOCK_PLAN     := $(BUILD_DIR)/clock/plan.tcl
+CLOCK_SPEF     := $(BUILD_DIR)/clock/base.spef
+ECO_RESULTS    := $(LAYOUT_WORK)/results/asap7/cmc/eco
+ECO_GDS        := $(ECO_RESULTS)/6_final.gds
+FINAL_DIR      := $(BUILD_DIR)/final
+FINAL_DEF      := $(FINAL_DIR)/cmc.def
+FINAL_GDS      := $(FINAL_DIR)/cmc.gds
 STAGE_TIMES    := $(BUILD_DIR)/stage_times.txt
+CLOCK_DIR      := $(BUILD_DIR)/clock
+
+LAYOUT_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)
+
+# Liberty files of one corner (SS, TT or FF), the macros' typical views last.
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(MACRO_LIB_FILES)
 
 export PROJECT_DIR SYNTH_NETLIST FUNC_SDC MACRO_LIB_FILES MACRO_LEF_FILES PACK_TILES
 
 include tools/tools.mk
+include flow/eco.mk
 
 # The platform sets its own list of barred cells, so the flow's list goes on
 # the command line, where it wins.
@@ -68,6 +96,13 @@ SYNTH_INPUTS     = $(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl to
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl flow/macro_place.tcl \
                    flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/repair_settings.tcl
 PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS       = $(STAMP_DIR)/place.sum flow/clock.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
+                   flow/repair_settings.tcl tools/trunk_layers.tcl $(FUNC_SDC)
+GROUTE_INPUTS    = $(STAMP_DIR)/cts.sum flow/route.mk flow/global_route_settings.tcl flow/repair_settings.tcl \
+                   tools/trunk_layers.tcl
+ROUTE_INPUTS     = $(STAMP_DIR)/groute.sum flow/route.mk tools/route_gate.sh
+FINISH_INPUTS    = $(STAMP_DIR)/route.sum flow/route.mk flow/final_settings.tcl
+ECO_INPUTS       = $(STAMP_DIR)/finish.sum $(CLOCK_PLAN) flow/eco.mk flow/eco.tcl flow/clock_branches.tcl flow/repair_settings.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -81,13 +116,34 @@ $(STAMP_DIR)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 $(STAMP_DIR)/place.sum: $(FLOORPLAN_DEF) FORCE
 	$(call write_stamp,$(PLACE_INPUTS),)
 
+$(STAMP_DIR)/cts.sum: $(PLACED_DEF) FORCE
+	$(call write_stamp,$(CTS_INPUTS),)
+
+$(STAMP_DIR)/groute.sum: $(CTS_DEF) FORCE
+	$(call write_stamp,$(GROUTE_INPUTS),)
+
+$(STAMP_DIR)/route.sum: $(GROUTE_REPORT) FORCE
+	$(call write_stamp,$(ROUTE_INPUTS),ROUTE_WNS_FLOOR=$(ROUTE_WNS_FLOOR))
+
+$(STAMP_DIR)/finish.sum: $(ROUTED_DEF) FORCE
+	$(call write_stamp,$(FINISH_INPUTS),)
+
+$(STAMP_DIR)/eco.sum: $(CLOCK_PLAN) FORCE
+	$(call write_stamp,$(ECO_INPUTS),)
+
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts groute route finish eco final
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF) $(PLACED_PNG)
+cts: $(CTS_DEF)
+groute: $(GROUTE_REPORT) $(CONGESTION_PNG)
+route: $(ROUTED_DEF)
+finish: $(FINISHED_GDS)
+eco: $(ECO_GDS)
+final: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG)
 
 $(FLOORPLAN_DEF): $(STAMP_DIR)/floorplan.sum
 	@date +%s > $(STAMP_DIR)/floorplan.start
@@ -104,23 +160,101 @@ $(PLACED_DEF): $(STAMP_DIR)/place.sum
 	STAGE_ODB=$(LAYOUT_RESULTS)/3_place.odb STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl
 	$(call time_stage,place)
 
+$(CTS_DEF): $(STAMP_DIR)/cts.sum
+	@date +%s > $(STAMP_DIR)/cts.start
+	$(FLOW_MAKE) do-cts
+	STAGE_ODB=$(LAYOUT_RESULTS)/4_cts.odb STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+	$(call time_stage,cts)
+
+$(GROUTE_REPORT): $(STAMP_DIR)/groute.sum
+	@date +%s > $(STAMP_DIR)/groute.start
+	$(FLOW_MAKE) do-5_1_grt
+	cp $(LAYOUT_LOGS)/5_1_grt.log $@
+	$(call time_stage,groute)
+
+$(CONGESTION_PNG): $(GROUTE_REPORT)
+	STAGE_ODB=$(LAYOUT_RESULTS)/5_1_grt.odb STAGE_DEF=$(BUILD_DIR)/cmc_groute.def $(PNR_RUN) flow/write_def.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD_DIR)/cmc_groute.def LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
+	CONGESTION_REPORT=$(LAYOUT_REPORTS)/congestion.rpt \
+	openroad -exit -no_init flow/draw_congestion.tcl > $(BUILD_DIR)/draw_congestion.log 2>&1
+	@test -s $@ || { echo "no picture written, see $(BUILD_DIR)/draw_congestion.log"; exit 1; }
+
+# Detailed routing starts only where global routing left real tracks on every
+# edge and setup is missed by no more than the floor, in ps.
+ROUTE_WNS_FLOOR ?= 20
+
+$(ROUTED_DEF): $(STAMP_DIR)/route.sum
+	@date +%s > $(STAMP_DIR)/route.start
+	$(ROUTE_GATE) $(GROUTE_REPORT) $(LAYOUT_REPORTS)/5_global_route.rpt $(ROUTE_WNS_FLOOR)
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_ODB=$(LAYOUT_RESULTS)/5_route.odb STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+	$(call time_stage,route)
+
+# The final report on extracted parasitics, with the drop analysis, and the GDS.
+$(FINISHED_GDS): $(STAMP_DIR)/finish.sum
+	@date +%s > $(STAMP_DIR)/finish.start
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+	$(call time_stage,finish)
+
+# The clock plan is measured on the extracted base layout, the way sign-off
+# extracts it, at the slow corner, and its parasitics go to the eco run. The delay step of 18 ps, one delay buffer
+# at that corner, serves only where the layout holds none to measure.
+$(CLOCK_PLAN): $(FINISHED_GDS) flow/clock_plan.tcl flow/clock_branches.tcl
+	@mkdir -p $(CLOCK_DIR)
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" CLOCK_LIB_FILES="$(call corner_libs,SS)" \
+	CLOCK_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	CLOCK_DELAY_STEP=18 CLOCK_PLAN=$@.new CLOCK_SPEF=$(CLOCK_SPEF) \
+	openroad -exit -no_init flow/clock_plan.tcl > $(CLOCK_DIR)/plan.log 2>&1 || { tail -5 $(CLOCK_DIR)/plan.log; exit 1; }
+	@grep '^clock plan' $(CLOCK_DIR)/plan.log
+	mv $@.new $@
+
+# The eco run starts from the finished base layout and ends in its own final
+# report and GDS.
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco CLOCK_PLAN=$(PROJECT_DIR)/$(CLOCK_PLAN) ECO_SPEF=$(PROJECT_DIR)/$(CLOCK_SPEF)
+
+$(ECO_GDS): $(STAMP_DIR)/eco.sum
+	@date +%s > $(STAMP_DIR)/eco.start
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_source.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_source.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	@test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "the eco wrote no database"; exit 1; }
+	$(ECO_MAKE) do-6_report
+	$(ECO_MAKE) do-gds
+	$(call time_stage,eco)
+
+$(FINAL_GDS): $(ECO_GDS)
+	@mkdir -p $(FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ECO_GDS) $@
+
+$(FINAL_DEF): $(FINAL_GDS)
+
+$(ROUTED_PNG): $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" LAYOUT_VIEW=routed \
+	openroad -exit -no_init flow/draw_layout.tcl > $(BUILD_DIR)/draw_routed.log 2>&1
+	@test -s $@ || { echo "no picture written, see $(BUILD_DIR)/draw_routed.log"; exit 1; }
+
 $(PLACED_PNG): $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ \
-	LAYOUT_LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)" \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
 	openroad -exit -no_init flow/draw_layout.tcl > $(BUILD_DIR)/draw_layout.log 2>&1
 	@test -s $@ || { echo "no picture written, see $(BUILD_DIR)/draw_layout.log"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-.PHONY: check-floorplan check-floorplan-fault early
+.PHONY: check-floorplan check-floorplan-final check-floorplan-fault clock-report clock-report-cts clock-report-fault early
 
-CHECK_FLOORPLAN = LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.mk \
-	LAYOUT_LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)" \
+CHECK_FLOORPLAN = LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.mk LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
 	openroad -exit -no_init flow/check_floorplan.tcl
 
 check-floorplan: $(PLACED_DEF)
 	$(call CHECK_FLOORPLAN,$(PLACED_DEF))
+
+check-floorplan-final: $(FINAL_DEF)
+	$(call CHECK_FLOORPLAN,$(FINAL_DEF))
 
 # A placed DEF with one macro turned to R90 must fail the check.
 check-floorplan-fault: $(PLACED_DEF)
@@ -133,9 +267,69 @@ check-floorplan-fault: $(PLACED_DEF)
 	@grep -q '^FAIL orientation u_rq' $(BUILD_DIR)/fault/check.log
 	@echo "check_floorplan caught the rotated macro"
 
+# Insertion and skew limits of the clock, in ps.
+CLOCK_INSERTION_MAX ?= 350
+CLOCK_SKEW_MAX      ?= 80
+
+# One session a corner: layout, parasitics, run name, corner, Liberty corner,
+# and the skew limit if not the default.
+CLOCK_REPORT = LAYOUT_DEF=$(1) CLOCK_PARASITICS=$(2) CLOCK_CORNER=$(4) CLOCK_LIB_FILES="$(call corner_libs,$(5))" \
+	LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" CLOCK_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CLOCK_PORT_REPORT=$(CLOCK_DIR)/$(3)_$(4)_ports.txt \
+	CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(or $(6),$(CLOCK_SKEW_MAX)) \
+	openroad -exit -no_init flow/clock_report.tcl > $(CLOCK_DIR)/$(3)_$(4).log 2>&1; \
+	result=$$?; grep -h -e '^FAIL' -e '^PASS' -e '^Error' -e ' sinks ' -e ' earliest ' -e 'port registers' $(CLOCK_DIR)/$(3)_$(4).log; \
+	test $$result -eq 0
+
+CLOCK_CORNERS = slow:SS typical:TT fast:FF
+clock_report_all = @mkdir -p $(CLOCK_DIR); status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+	  { $(call CLOCK_REPORT,$(1),$(2),$(3),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))); } || status=1;) \
+	exit $$status
+
+clock-report: $(FINAL_DEF)
+	$(call clock_report_all,$(FINAL_DEF),extract,final)
+
+clock-report-cts: $(CTS_DEF)
+	$(call clock_report_all,$(CTS_DEF),estimate,cts)
+
+# A skew limit of 1 ps, below any tree's, must fail the report.
+clock-report-fault: $(CTS_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	@if $(call CLOCK_REPORT,$(CTS_DEF),estimate,fault,slow,SS,1) > /dev/null; then \
+	  echo "clock_report passed a skew limit of 1 ps"; exit 1; \
+	fi
+	@grep '^FAIL' $(CLOCK_DIR)/fault_slow.log
+	@grep -q '^FAIL slow: skew' $(CLOCK_DIR)/fault_slow.log
+	@echo "clock_report caught the skew over its limit"
+
 early: $(PLACED_DEF)
 	@test -f signoff/cmc.toml || { echo "signoff/cmc.toml is missing"; exit 1; }
 	signoff run signoff/cmc.toml --early $(PLACED_DEF) --out build/signoff-early
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# The project's own checks that sign-off does not make. Other targets join
+# the list as they are written.
+OWN_CHECKS ?= clock-report check-floorplan check-floorplan-final
+
+.PHONY: signoff signoff-quick own-checks
+
+# Every check of both modes on a layout built from the sources, then the
+# project's own checks. All of them run, and any failure fails the target.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	@status=0; \
+	signoff run signoff/cmc.toml --out build/signoff/cmc || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# Slack and electrical checks of the layout as it stands, between layouts.
+signoff-quick:
+	signoff run signoff/cmc.toml --only slack,electrical --out build/signoff/quick
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 # ---------------------------------------------------------------------------
 # Housekeeping

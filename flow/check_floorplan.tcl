@@ -55,7 +55,8 @@ set die_y1 [um [$die yMax]]
 # Macros: regions, edges, orientation and pin faces
 # ---------------------------------------------------------------------------
 # Region x ranges from the core's west edge, the edge each macro stands
-# against, and the orientations that face its pins the planned way.
+# against, and the orientations that face its pins the planned way. The
+# ranges are those of a core 404 um wide and scale with the core's width.
 set plan {
     {fakeram7_64x256 *u_wq*            12  46 south {R0 MX}}
     {fakeram7_256x32 *u_merge*u_mask*  12  46 north {R0 MX}}
@@ -65,6 +66,7 @@ set plan {
     {fakeram7_64x256 *u_rq*           240 274 north {MY R180}}
 }
 set edge_tolerance 0.1
+set scale [expr {($core_x1 - $core_x0) / 404.0}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -93,10 +95,12 @@ foreach inst $macros {
         continue
     }
     lassign $entry -> -> x_low x_high edge facing
+    set x_low  [expr {$x_low * $scale}]
+    set x_high [expr {$x_high * $scale}]
     set x0 [expr {[um [$box xMin]] - $core_x0}]
     set x1 [expr {[um [$box xMax]] - $core_x0}]
     verdict "region $name" [expr {$x0 >= $x_low - $edge_tolerance && $x1 <= $x_high + $edge_tolerance}] \
-        [format "x %.2f to %.2f in %s to %s" $x0 $x1 $x_low $x_high]
+        [format "x %.2f to %.2f in %.2f to %.2f" $x0 $x1 $x_low $x_high]
     if {$edge eq "south"} {
         set gap [expr {[um [$box yMin]] - $core_y0}]
     } else {
@@ -150,12 +154,15 @@ foreach row [$block getRows] {
 }
 verdict "row keep-out" [expr {$row_faults == 0}] "$row_faults rows inside a macro halo of $halo_x by $halo_y um"
 
+# Fill and decap cells of a routed layout count for no utilization.
 set cell_faults 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
+    }
     set rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     foreach keepout $keepouts {
         if {[overlaps $rect $keepout]} {
@@ -416,14 +423,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 set high_wires 0
+set paths  [odb::dbWirePathItr]
+set path   [odb::dbWirePath]
+set shape  [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high_wires
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            if {[[$shape cget -layer] getRoutingLevel] > $top_level} {
+                incr high_wires
+            }
         }
     }
 }

@@ -39,8 +39,10 @@ export FLOW_DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Core width and height in um, the one setting that sizes the block.
-CORE_OUTLINE                ?= 404 101
+# Core width and height in um, the one setting that sizes the block. Placed
+# cells of 14,296 um2 and macros of 10,606 um2 at 50% need 49,800 um2, which
+# at about 4:1 gives 448 by 112 um.
+CORE_OUTLINE                ?= 448 112
 CORE_MARGIN_UM               = 1.08
 
 core_width                   = $(word 1,$(CORE_OUTLINE))
@@ -90,3 +92,12 @@ export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_settings.tcl
 export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/repair_settings.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_settings.tcl
+
+
+# ---------------------------------------------------------------------------
+# Later stages
+# ---------------------------------------------------------------------------
+# Each stage from the clock tree on keeps its settings in a file of its own, so
+# that a change there reruns that stage and the ones after it alone.
+include $(PROJECT_DIR)/flow/clock.mk
+include $(PROJECT_DIR)/flow/route.mk

@@ -3,6 +3,8 @@
 # ===========================================================================
 # x counts from the west edge of the core. Every fakeram has its pins on the
 # west edge of its R0 view, so R0 and MX face the pins west, MY and R180 east.
+# The region edges below are those of a core 404 um wide and scale with the
+# width of the core, while each macro stays against its edge.
 
 set block [ord::get_db_block]
 set ::dbu   [$block getDbUnitsPerMicron]
@@ -10,6 +12,7 @@ set core  [$block getCoreArea]
 set ::core_x0 [expr {double([$core xMin]) / $::dbu}]
 set ::core_y0 [expr {double([$core yMin]) / $::dbu}]
 set ::core_y1 [expr {double([$core yMax]) / $::dbu}]
+set ::scale   [expr {double([$core xMax] - [$core xMin]) / $::dbu / 404.0}]
 
 # The one macro of this master whose name matches the pattern.
 proc find_macro {master pattern} {
@@ -23,6 +26,12 @@ proc find_macro {master pattern} {
         utl::error FLW 911 "expected one $master matching $pattern, found [llength $found]"
     }
     return [lindex $found 0]
+}
+
+# A plan x position on the core as built, on the placement site grid.
+proc plan_x {x} {
+    set site 0.054
+    expr {round($x * $::scale / $site) * $site}
 }
 
 proc macro_size {inst} {
@@ -66,15 +75,16 @@ set face_depth 4.0
 # ---------------------------------------------------------------------------
 # 12 to 46 um: write queue (south) and merge mask (north), pins west
 # ---------------------------------------------------------------------------
+set queue_x [plan_x 12.0]
 set write_queue [find_macro fakeram7_64x256 *u_wq*]
 set merge_mask  [find_macro fakeram7_256x32 *u_merge*u_mask*]
-place_against $write_queue 12.0 south R0
-place_against $merge_mask  12.0 north R0
+place_against $write_queue $queue_x south R0
+place_against $merge_mask  $queue_x north R0
 
 lassign [macro_size $write_queue] width height
-pin_face_blockage [expr {12.0 - $face_depth}] 12.0 $::core_y0 [expr {$::core_y0 + $height}]
+pin_face_blockage [expr {$queue_x - $face_depth}] $queue_x $::core_y0 [expr {$::core_y0 + $height}]
 lassign [macro_size $merge_mask] width height
-pin_face_blockage [expr {12.0 - $face_depth}] 12.0 [expr {$::core_y1 - $height}] $::core_y1
+pin_face_blockage [expr {$queue_x - $face_depth}] $queue_x [expr {$::core_y1 - $height}] $::core_y1
 
 # ---------------------------------------------------------------------------
 # 50 to 104 um: merge data, back to back against the south edge
@@ -82,7 +92,7 @@ pin_face_blockage [expr {12.0 - $face_depth}] 12.0 [expr {$::core_y1 - $height}]
 set merge_low  [find_macro fakeram_256x128 *u_merge*u_data_lo*]
 set merge_high [find_macro fakeram_256x128 *u_merge*u_data_hi*]
 lassign [macro_size $merge_low] width height
-set merge_middle 77.0
+set merge_middle [plan_x 77.0]
 place_against $merge_low  [expr {$merge_middle - $width}] south R0
 place_against $merge_high $merge_middle south MY
 
@@ -97,8 +107,8 @@ pin_face_blockage [expr {$merge_middle + $width}] [expr {$merge_middle + $width 
 # Bank 0 lines the north edge and bank 1 the south edge. In each pair the
 # western macro faces east and the eastern one west, and pairs stand back to
 # back.
-set bank_x0 108.0
-set bank_x1 230.0
+set bank_x0 [plan_x 108.0]
+set bank_x1 [plan_x 230.0]
 set pairs {{u_state0 u_state1} {u_tag0 u_tag1} {u_state2 u_state3}}
 set sample [find_macro fakeram7_128x64 *u_bank0*u_tag0*]
 lassign [macro_size $sample] width height
@@ -125,6 +135,7 @@ foreach bank {0 1} edge {north south} east_facing {MY R180} west_facing {R0 MX} 
 # ---------------------------------------------------------------------------
 set read_queue [find_macro fakeram7_64x256 *u_rq*]
 lassign [macro_size $read_queue] width height
-place_against $read_queue 240.0 north MY
-pin_face_blockage [expr {240.0 + $width}] [expr {240.0 + $width + $face_depth}] \
+set queue_x [plan_x 240.0]
+place_against $read_queue $queue_x north MY
+pin_face_blockage [expr {$queue_x + $width}] [expr {$queue_x + $width + $face_depth}] \
     [expr {$::core_y1 - $height}] $::core_y1

@@ -1,0 +1,108 @@
+# ===========================================================================
+# clock_plan.tcl : branch delay changes from the routed layout
+# ===========================================================================
+# The balance after the tree works on estimated wires, which put the long
+# nets of the trunk and of the gate roots far from what extraction finds. This
+# script measures every branch on the extracted layout at the slow corner and
+# writes how many delay buffers each branch input gains (or loses) so that all
+# branches come as close as they can to the earliest common arrival. The eco
+# run applies the plan, and times its repairs on the parasitics written here.
+
+source $::env(PROJECT_DIR)/flow/clock_branches.tcl
+
+foreach lef $::env(LAYOUT_LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(CLOCK_LIB_FILES) {
+    read_liberty $lib
+}
+read_def $::env(LAYOUT_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(CLOCK_SPEF)
+
+# ---------------------------------------------------------------------------
+# Branches and delay step
+# ---------------------------------------------------------------------------
+set branches [clock_branches]
+if {![llength $branches]} {
+    puts "FAIL no clock branch found"
+    exit 1
+}
+
+set means {}
+set chains {}
+set delays {}
+foreach branch $branches {
+    lassign $branch name input pins
+    dict set means $name [branch_mean $pins ""]
+    set chain [delay_chain $name $input]
+    dict set chains $name [llength $chain]
+    foreach inst $chain {
+        set in  [clock_arrival [sta::find_pin "[$inst getName]/A"] ""]
+        set out [clock_arrival [sta::find_pin "[$inst getName]/Y"] ""]
+        lappend delays [expr {$out - $in}]
+    }
+}
+set step [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $delays] : $::env(CLOCK_DELAY_STEP)}]
+
+# ---------------------------------------------------------------------------
+# Plan
+# ---------------------------------------------------------------------------
+# No branch can come earlier than the latest arrival that a branch reaches
+# with all its delay buffers taken out. From there up to one delay step later,
+# the target is the arrival that leaves the smallest spread of branch means.
+proc planned_means {means chains target step} {
+    set plan {}
+    set planned {}
+    dict for {name mean} $means {
+        set change [expr {round(($target - $mean) / $step)}]
+        set change [expr {max($change, -[dict get $chains $name])}]
+        if {$change != 0} {
+            dict set plan $name $change
+        }
+        lappend planned [expr {$mean + $change * $step}]
+    }
+    list $plan $planned
+}
+
+set floor -1e9
+dict for {name mean} $means {
+    set floor [expr {max($floor, $mean - [dict get $chains $name] * $step)}]
+}
+set best_spread 1e9
+for {set offset 0.0} {$offset < $step} {set offset [expr {$offset + 0.5}]} {
+    lassign [planned_means $means $chains [expr {$floor + $offset}] $step] candidate values
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    if {$spread < $best_spread - 0.1} {
+        set best_spread $spread
+        set plan $candidate
+        set planned $values
+        set target [expr {$floor + $offset}]
+    }
+}
+dict for {name mean} $means {
+    set change [expr {[dict exists $plan $name] ? [dict get $plan $name] : 0}]
+    puts [format "branch %-56s %6.1f ps, %d delay buffers, change %+d" $name $mean [dict get $chains $name] $change]
+}
+
+set before_low  [tcl::mathfunc::min {*}[dict values $means]]
+set before_high [tcl::mathfunc::max {*}[dict values $means]]
+set after_low   [tcl::mathfunc::min {*}$planned]
+set after_high  [tcl::mathfunc::max {*}$planned]
+
+set out [open $::env(CLOCK_PLAN) w]
+puts $out "# branch means [format {%.1f to %.1f ps, planned %.1f to %.1f ps, %.1f ps a delay buffer} \
+    $before_low $before_high $after_low $after_high $step]"
+puts $out "set clock_plan {"
+dict for {name change} $plan {
+    puts $out "    [list $name] $change"
+}
+puts $out "}"
+close $out
+
+puts [format "clock plan: %d branches, means %.1f to %.1f ps now, %.1f to %.1f ps planned, %d changed, %.1f ps a delay buffer" \
+    [llength $branches] $before_low $before_high $after_low $after_high [dict size $plan] $step]

@@ -1,0 +1,233 @@
+# ===========================================================================
+# clock_trunk.tcl : clock root, balanced trunk and taps before the tree
+# ===========================================================================
+# A root buffer below the clk pin drives a balanced trunk west and east along
+# the corridor in the middle of the core, which ends in eight taps. Each tap
+# takes the registers of its eighth of the core's width, and the tree builder
+# then builds the leaves under the taps and under the clock gates.
+
+source $::env(PROJECT_DIR)/flow/repair_settings.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set ::core_y0 [expr {double([$core yMin]) / $dbu}]
+set ::core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# ---------------------------------------------------------------------------
+# Macro keep-outs
+# ---------------------------------------------------------------------------
+# The macro row halo is 1 um, and the buffers keep clear of it.
+set clearance 1.6
+set ::keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::keepouts [list \
+        [expr {double([$box xMin]) / $dbu - $clearance}] [expr {double([$box yMin]) / $dbu - $clearance}] \
+        [expr {double([$box xMax]) / $dbu + $clearance}] [expr {double([$box yMax]) / $dbu + $clearance}]]
+}
+
+# Nearest height to y at which a buffer at x stands clear of every macro.
+proc free_height {x y} {
+    set candidates [list $y]
+    foreach keepout $::keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1} {
+            lappend candidates $y0 [expr {$y1 + 0.3}]
+        }
+    }
+    set best ""
+    foreach candidate $candidates {
+        if {$candidate < $::core_y0 + 0.3 || $candidate > $::core_y1 - 0.6} continue
+        set blocked 0
+        foreach keepout $::keepouts {
+            lassign $keepout x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $candidate + 0.3 > $y0 && $candidate < $y1} {
+                set blocked 1
+            }
+        }
+        if {!$blocked && ($best eq "" || abs($candidate - $y) < abs($best - $y))} {
+            set best $candidate
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 950 "no free height for a clock buffer at x $x"
+    }
+    return $best
+}
+
+proc add_buffer {name master_name x y input_net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 951 "no cell $master_name for the clock trunk"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    set output_net [odb::dbNet_create $block $name]
+    $output_net setSigType CLOCK
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set iterm [$inst findITerm [$mterm getName]]
+        if {[$mterm getIoType] eq "INPUT"} {
+            $iterm connect $input_net
+        } else {
+            $iterm connect $output_net
+        }
+    }
+    set x_dbu [expr {round(($x - double([$master getWidth]) / $dbu / 2) * $dbu)}]
+    $inst setLocation $x_dbu [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $output_net
+}
+
+# ---------------------------------------------------------------------------
+# Clock sinks
+# ---------------------------------------------------------------------------
+# The SRAMs' clock pins leave the net here and join the register tree once it
+# is built. Left on, the tree builder gives them a tree of their own that
+# arrives well ahead of the registers.
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set registers {}
+set gates {}
+set ::sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $iterm
+    } else {
+        lappend registers $iterm
+    }
+}
+utl::info FLW 952 "[llength $registers] register and [llength $gates] gate clock pins, [llength $::sram_clock_pins] SRAM clock pins held back"
+
+# ---------------------------------------------------------------------------
+# Root buffer
+# ---------------------------------------------------------------------------
+set pin_box  [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y   [free_height $pin_x [expr {$::core_y1 - 1.0}]]
+set root_net [add_buffer clock_root BUFx24_ASAP7_75t_L $pin_x $root_y $clock_net]
+foreach iterm [concat $registers $gates] {
+    $iterm disconnect
+}
+
+# ---------------------------------------------------------------------------
+# Trunk and taps
+# ---------------------------------------------------------------------------
+# The root drives one buffer in the middle of each half of the core, and each
+# of these drives the taps of its half over a balanced wire tree. Taps stand
+# at the middles of eight equal slices of the core's width.
+set corridor_y  [expr {($::core_y0 + $::core_y1) / 2}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set tap_count   8
+set trunk_nets  [list [$root_net getName]]
+set halves {}
+foreach side {west east} index {0 1} {
+    set x [expr {$core_x0 + (2 * $index + 1) * $core_width / 4}]
+    set net [add_buffer clock_trunk_$side BUFx16f_ASAP7_75t_L $x [free_height $x $corridor_y] $root_net]
+    lappend trunk_nets [$net getName]
+    lappend halves $net
+}
+set taps {}
+for {set index 0} {$index < $tap_count} {incr index} {
+    set x [expr {$core_x0 + (2 * $index + 1) * $core_width / (2 * $tap_count)}]
+    set half [lindex $halves [expr {2 * $index / $tap_count}]]
+    lappend taps [add_buffer clock_tap_$index BUFx16f_ASAP7_75t_L $x [free_height $x $corridor_y] $half]
+}
+
+# Each register goes to the tap of its slice.
+set tap_loads [lrepeat $tap_count 0]
+foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set slice [expr {int(($x - $core_x0) / $core_width * $tap_count)}]
+    set slice [expr {max(0, min($tap_count - 1, $slice))}]
+    $iterm connect [lindex $taps $slice]
+    lset tap_loads $slice [expr {[lindex $tap_loads $slice] + 1}]
+}
+utl::info FLW 953 "clock taps carry [join $tap_loads {, }] registers"
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# The tree builder balances each listed net alone, so a gate hung on a tap
+# would start its own tree a whole tap tree late. The gates instead take the
+# clock from two gate roots beside the root, one for each half, each gate
+# through a buffer of its own. Every gate first moves to the middle of its
+# registers, so that its tree starts where its loads are.
+set gate_nets {}
+foreach side {west east} offset {-2.0 2.0} {
+    set x [expr {$pin_x + $offset}]
+    lappend gate_nets [add_buffer clock_gate_$side BUFx24_ASAP7_75t_L $x [free_height $x $root_y] $clock_net]
+}
+set gate_index 0
+foreach iterm $gates {
+    set inst [$iterm getInst]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count} {
+        set x [expr {$sum_x / $count / $dbu}]
+        set y [free_height $x [expr {$sum_y / $count / $dbu}]]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set gate_net [lindex $gate_nets [expr {$x > $pin_x}]]
+    $iterm connect [add_buffer clock_gate_[incr gate_index] BUFx6f_ASAP7_75t_L [expr {$x - 1.0}] $y $gate_net]
+}
+foreach net $gate_nets {
+    lappend trunk_nets [$net getName]
+}
+
+# ---------------------------------------------------------------------------
+# Trunk routing rule
+# ---------------------------------------------------------------------------
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+set ::clock_trunk_nets $trunk_nets
+if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
+    source $::env(TRUNK_LAYERS_TCL)
+}
+
+# ---------------------------------------------------------------------------
+# Tree builder settings
+# ---------------------------------------------------------------------------
+# Gated nets need their own trees, since the builder leaves every net that is
+# not listed as it stands.
+set tree_nets {}
+foreach net $taps {
+    lappend tree_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend tree_nets [$gated getName]
+        }
+    }
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
+    -buf_list $::env(CTS_BUF_LIST) \
+    -max_slew $::env(CLOCK_MAX_SLEW) \
+    -max_skew $::env(CLOCK_MAX_SKEW)]
+utl::info FLW 954 "tree built on [llength $tree_nets] nets"

@@ -1,0 +1,14 @@
+# ===========================================================================
+# eco.mk : settings of the eco run on the finished layout
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Repair margins
+# ---------------------------------------------------------------------------
+# Margins in ps for setup and hold, and in percent of the limit for slew and
+# load. They cover the wires that the eco changes, whose parasitics it can
+# only estimate.
+export ECO_SETUP_MARGIN       = 10
+export ECO_HOLD_MARGIN        = 10
+export ECO_SLEW_MARGIN        = 10
+export ECO_CAP_MARGIN         = 10
