@@ -49,6 +49,11 @@ CLOCK_PLAN     := $(BUILD_DIR)/clock/plan.tcl
 CLOCK_SPEF     := $(BUILD_DIR)/clock/base.spef
 ECO_RESULTS    := $(LAYOUT_WORK)/results/asap7/cmc/eco
 ECO_GDS        := $(ECO_RESULTS)/6_final.gds
+TOUCHUP_PLAN   := $(BUILD_DIR)/clock/eco_plan.tcl
+TOUCHUP_SPEF   := $(BUILD_DIR)/clock/eco.spef
+HOLD_LIST      := $(BUILD_DIR)/clock/hold_list.tcl
+TOUCHUP_RESULTS := $(LAYOUT_WORK)/results/asap7/cmc/touchup
+TOUCHUP_GDS    := $(TOUCHUP_RESULTS)/6_final.gds
 FINAL_DIR      := $(BUILD_DIR)/final
 FINAL_DEF      := $(FINAL_DIR)/cmc.def
 FINAL_GDS      := $(FINAL_DIR)/cmc.gds
@@ -69,6 +74,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT,\
 export PROJECT_DIR SYNTH_NETLIST FUNC_SDC MACRO_LIB_FILES MACRO_LEF_FILES PACK_TILES
 
 include tools/tools.mk
+include scripts/checks.mk
 include flow/eco.mk
 
 # The platform sets its own list of barred cells, so the flow's list goes on
@@ -103,6 +109,7 @@ GROUTE_INPUTS    = $(STAMP_DIR)/cts.sum flow/route.mk flow/global_route_settings
 ROUTE_INPUTS     = $(STAMP_DIR)/groute.sum flow/route.mk tools/route_gate.sh
 FINISH_INPUTS    = $(STAMP_DIR)/route.sum flow/route.mk flow/final_settings.tcl
 ECO_INPUTS       = $(STAMP_DIR)/finish.sum $(CLOCK_PLAN) flow/eco.mk flow/eco.tcl flow/clock_branches.tcl flow/repair_settings.tcl
+TOUCHUP_INPUTS   = $(STAMP_DIR)/eco.sum $(TOUCHUP_PLAN) $(HOLD_LIST)
 
 .PHONY: FORCE
 FORCE:
@@ -131,6 +138,9 @@ $(STAMP_DIR)/finish.sum: $(ROUTED_DEF) FORCE
 $(STAMP_DIR)/eco.sum: $(CLOCK_PLAN) FORCE
 	$(call write_stamp,$(ECO_INPUTS),)
 
+$(STAMP_DIR)/touchup.sum: $(HOLD_LIST) FORCE
+	$(call write_stamp,$(TOUCHUP_INPUTS),)
+
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
@@ -142,7 +152,7 @@ cts: $(CTS_DEF)
 groute: $(GROUTE_REPORT) $(CONGESTION_PNG)
 route: $(ROUTED_DEF)
 finish: $(FINISHED_GDS)
-eco: $(ECO_GDS)
+eco: $(ECO_GDS) $(TOUCHUP_GDS)
 final: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG)
 
 $(FLOORPLAN_DEF): $(STAMP_DIR)/floorplan.sum
@@ -198,37 +208,65 @@ $(FINISHED_GDS): $(STAMP_DIR)/finish.sum
 	$(call time_stage,finish)
 
 # The clock plan is measured on the extracted base layout, the way sign-off
-# extracts it, at the slow corner, and its parasitics go to the eco run. The delay step of 18 ps, one delay buffer
-# at that corner, serves only where the layout holds none to measure.
+# extracts it, at the slow corner, and its parasitics go to the eco run. The
+# delay step of 18 ps, one delay buffer at that corner, serves only where the
+# layout holds none to measure. Arguments: layout DEF, plan, parasitics, log.
+CLOCK_MEASURE = LAYOUT_DEF=$(1) LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" CLOCK_LIB_FILES="$(call corner_libs,SS)" \
+	CLOCK_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	CLOCK_DELAY_STEP=18 CLOCK_PLAN=$(2) CLOCK_SPEF=$(3) \
+	openroad -exit -no_init flow/clock_plan.tcl > $(4) 2>&1 || { tail -5 $(4); exit 1; }; \
+	grep '^clock plan' $(4)
+
 $(CLOCK_PLAN): $(FINISHED_GDS) flow/clock_plan.tcl flow/clock_branches.tcl
 	@mkdir -p $(CLOCK_DIR)
-	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" CLOCK_LIB_FILES="$(call corner_libs,SS)" \
-	CLOCK_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	CLOCK_DELAY_STEP=18 CLOCK_PLAN=$@.new CLOCK_SPEF=$(CLOCK_SPEF) \
-	openroad -exit -no_init flow/clock_plan.tcl > $(CLOCK_DIR)/plan.log 2>&1 || { tail -5 $(CLOCK_DIR)/plan.log; exit 1; }
-	@grep '^clock plan' $(CLOCK_DIR)/plan.log
+	$(call CLOCK_MEASURE,$(LAYOUT_RESULTS)/6_final.def,$@.new,$(CLOCK_SPEF),$(CLOCK_DIR)/plan.log)
 	mv $@.new $@
 
-# The eco run starts from the finished base layout and ends in its own final
-# report and GDS.
-ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco CLOCK_PLAN=$(PROJECT_DIR)/$(CLOCK_PLAN) ECO_SPEF=$(PROJECT_DIR)/$(CLOCK_SPEF)
+# One eco round in a flow variant of its own: name, results of the layout it
+# starts from, clock plan (empty for none), parasitics and hold list (empty
+# for none).
+define eco_round
+	@mkdir -p $(LAYOUT_WORK)/results/asap7/cmc/$(1)
+	rm -f $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_1_fill.odb $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_final.*
+	cp $(2)/6_final.odb $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_0_eco_source.odb
+	cp $(2)/6_1_fill.sdc $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_0_eco_source.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) CLOCK_PLAN=$(3) ECO_SPEF=$(4) HOLD_LIST=$(5) \
+	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	@test -s $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_1_fill.odb || { echo "the $(1) round wrote no database"; exit 1; }
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) do-6_report
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) do-gds
+endef
 
+# The eco round applies the clock plan and repairs on the base layout's
+# parasitics. The touch-up round repairs what is left on the parasitics of
+# the eco round's layout, and changes nothing where nothing is left.
 $(ECO_GDS): $(STAMP_DIR)/eco.sum
 	@date +%s > $(STAMP_DIR)/eco.start
-	@mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
-	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_source.odb
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_source.sdc
-	$(ECO_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	@test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "the eco wrote no database"; exit 1; }
-	$(ECO_MAKE) do-6_report
-	$(ECO_MAKE) do-gds
+	$(call eco_round,eco,$(LAYOUT_RESULTS),$(PROJECT_DIR)/$(CLOCK_PLAN),$(PROJECT_DIR)/$(CLOCK_SPEF),)
 	$(call time_stage,eco)
 
-$(FINAL_GDS): $(ECO_GDS)
+$(TOUCHUP_PLAN): $(ECO_GDS)
+	$(call CLOCK_MEASURE,$(ECO_RESULTS)/6_final.def,$@.new,$(TOUCHUP_SPEF),$(CLOCK_DIR)/eco_plan.log)
+	mv $@.new $@
+
+# Hold at the fast corner on the same parasitics, timed the way sign-off
+# times it.
+$(HOLD_LIST): $(TOUCHUP_PLAN) flow/hold_list.tcl
+	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" HOLD_LIB_FILES="$(call corner_libs,FF)" \
+	HOLD_SDC=$(FUNC_SDC) HOLD_SPEF=$(TOUCHUP_SPEF) HOLD_LIST=$@.new \
+	openroad -exit -no_init flow/hold_list.tcl > $(CLOCK_DIR)/hold_list.log 2>&1 || { tail -5 $(CLOCK_DIR)/hold_list.log; exit 1; }
+	@grep '^hold list' $(CLOCK_DIR)/hold_list.log
+	mv $@.new $@
+
+$(TOUCHUP_GDS): $(STAMP_DIR)/touchup.sum
+	@date +%s > $(STAMP_DIR)/touchup.start
+	$(call eco_round,touchup,$(ECO_RESULTS),,$(PROJECT_DIR)/$(TOUCHUP_SPEF),$(PROJECT_DIR)/$(HOLD_LIST))
+	$(call time_stage,touchup)
+
+$(FINAL_GDS): $(TOUCHUP_GDS)
 	@mkdir -p $(FINAL_DIR)
-	cp $(ECO_RESULTS)/6_final.def $(FINAL_DEF)
-	cp $(ECO_GDS) $@
+	cp $(TOUCHUP_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(TOUCHUP_GDS) $@
 
 $(FINAL_DEF): $(FINAL_GDS)
 
@@ -312,7 +350,11 @@ early: $(PLACED_DEF)
 # ---------------------------------------------------------------------------
 # The project's own checks that sign-off does not make. Other targets join
 # the list as they are written.
-OWN_CHECKS ?= clock-report check-floorplan check-floorplan-final
+OWN_CHECKS ?= clock-report check-floorplan check-floorplan-final \
+              bus-plan slvt-share utilization latency scan-shift four-state
+
+# Sign-off of a block this size fits in memory with 4 cores.
+SIGNOFF_CORES ?= 4
 
 .PHONY: signoff signoff-quick own-checks
 
@@ -320,7 +362,7 @@ OWN_CHECKS ?= clock-report check-floorplan check-floorplan-final
 # project's own checks. All of them run, and any failure fails the target.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@status=0; \
-	signoff run signoff/cmc.toml --out build/signoff/cmc || status=1; \
+	signoff run signoff/cmc.toml -j $(SIGNOFF_CORES) --out build/signoff/cmc || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -337,3 +379,24 @@ own-checks:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ---------------------------------------------------------------------------
+# Tests and continuous integration
+# ---------------------------------------------------------------------------
+.PHONY: test-model model bench ci
+
+# The reference model's own tests.
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# The protocol models, outside continuous integration.
+model:
+	bash model/run_models.sh
+
+# The testbench on the RTL, with coverage and mutants.
+bench:
+	signoff run signoff/cmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Every landing: the bench, the flow through placement with its checks, the
+# equivalence of the placed netlist and the early sign-off of the placement.
+ci: test-model bench place check-floorplan check-floorplan-fault eqcheck early

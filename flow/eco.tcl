@@ -1,10 +1,11 @@
 # ===========================================================================
 # eco.tcl : timing repair on the routed and filled database
 # ===========================================================================
-# Reads the finished layout of the base run and writes the filled database of
-# the eco run, which the final report and the GDS then take up. The clock
-# plan, measured on the extracted base layout, is applied first. With no plan
-# and nothing to repair the database is written as it was read.
+# Reads a finished layout and writes the filled database of the round, which
+# the final report and the GDS then take up. A clock plan and a list of hold
+# misses, both measured in OpenROAD on the extracted layout, are applied
+# first where the round has them. With neither and nothing to repair the
+# database is written as it was read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_source.odb 6_0_eco_source.sdc
@@ -17,6 +18,10 @@ set block [ord::get_db_block]
 set clock_plan {}
 if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
     source $::env(CLOCK_PLAN)
+}
+set hold_pins {}
+if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
+    source $::env(HOLD_LIST)
 }
 
 # The repairs are timed on the parasitics that the clock plan extracted, the
@@ -43,9 +48,9 @@ report_worst_slack -max
 report_worst_slack -min
 utl::info FLW 981 "before the eco: $setup_ends setup, $hold_ends hold, $slew_pins slew and $cap_pins capacitance misses"
 
-utl::info FLW 985 "clock plan: [dict size $clock_plan] branches to change"
+utl::info FLW 985 "clock plan: [dict size $clock_plan] branches to change, [llength $hold_pins] listed hold misses"
 
-if {$setup_ends + $hold_ends + $slew_pins + $cap_pins + [dict size $clock_plan] == 0} {
+if {$setup_ends + $hold_ends + $slew_pins + $cap_pins + [dict size $clock_plan] + [llength $hold_pins] == 0} {
     utl::info FLW 982 "nothing to repair, the layout stays as it is"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -120,6 +125,13 @@ dict for {name change} $clock_plan {
     }
 }
 utl::info FLW 987 "clock plan applied: $added delay buffers added, $removed removed"
+
+# Hold misses that sign-off's timer finds and this one does not get a buffer
+# ahead of the endpoint.
+foreach pin $hold_pins {
+    insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [sta::find_pin $pin] \
+        -buffer_name hold_fix -net_name hold_fix
+}
 
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN)  $::env(ECO_HOLD_MARGIN)

@@ -1,0 +1,35 @@
+# ===========================================================================
+# hold_list.tcl : hold misses on extracted parasitics at the fast corner
+# ===========================================================================
+# Times the layout as sign-off does, on the parasitics that the clock plan
+# wrote, and lists every endpoint that misses hold. The touch-up round puts a
+# delay buffer ahead of each of them.
+
+foreach lef $::env(LAYOUT_LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(HOLD_LIB_FILES) {
+    read_liberty $lib
+}
+read_def $::env(LAYOUT_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(HOLD_SDC)
+read_spef $::env(HOLD_SPEF)
+
+# Shift paths keep their hold check, as in the shift mode of sign-off.
+unset_case_analysis [get_ports scan_en]
+
+set pins {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+}
+set pins [lsort -unique $pins]
+
+set out [open $::env(HOLD_LIST) w]
+puts $out "set hold_pins {"
+foreach pin $pins {
+    puts $out "    [list $pin]"
+}
+puts $out "}"
+close $out
+puts "hold list: [llength $pins] endpoints miss hold at the fast corner"
