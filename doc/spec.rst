@@ -580,3 +580,98 @@ Port                   Dir  Width  Function
 Only the valid and skid state is reset. ``cmc_xbar_pipe`` has ``xbar_in``
 and ``xbar_out`` (288 bits) and three registers, ``stage_west``,
 ``stage_middle`` and ``stage_east``.
+
+9. Floorplan
+============
+
+The core is 448 um by 112 um, about 4:1 with the long side east-west,
+fixed at RTL freeze from the measured area (section 12). Units are placed in
+data-flow order from west to east. The cache macros line the
+north and south edges, and a middle corridor of standard cells carries the
+wide buses. The regions are given in the following table, with x measured
+from the west edge of the core on the first outline of 404 um. On the
+fixed outline every x is scaled by 448 / 404.
+
+==========  ==================================================================
+x (um)      Contents
+==========  ==================================================================
+0 to 12     L2 port registers, west ``xbar`` station
+12 to 46    write queue macro on the south edge, mask macro on the north
+            edge, request queue and configuration between them
+50 to 104   the two merge data macros back to back on the south edge, merge
+            datapath
+108 to 230  bank 0 macros on the north edge, bank 1 on the south edge, each
+            as three pairs facing a shared pin channel; dispatch between
+230 to 238  mid-block stations of the write path, read return and ``xbar``
+240 to 274  read queue macro on the north edge
+274 to 392  expander, packer, DRAM command arbiter
+392 to 404  DRAM port registers, east ``xbar`` station
+==========  ==================================================================
+
+Macros keep the orientations R0, MX, MY and R180, because their pins and
+supply stripes are on M4. Over the 84 um merge macros only M6 runs east to
+west. Pins are on M4 and M6. On the west edge, from north to south, they are
+``xbar_in``, ``l2_rdata``, ``l2_req`` and ``l2_wdata``, and on the east edge
+``xbar_out``, ``dram_cmd``, ``dram_rdata`` and ``dram_wdata``. Clock, reset
+and scan pins are on the north edge near its middle.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 straps over
+the rows and over the macros' M4 pins, and an M8 and M9 mesh whose M9 straps
+are the block's supply pins. M6 and M7 carry only the vias between M5 and
+M8.
+
+10. Clocking
+============
+
+``clk`` enters at the middle of the north edge. A root buffer below the pin
+drives a trunk west and east along the corridor, and the clock tree builder
+builds the leaves beneath it. The macros' clock pins are balanced with the
+flops. Insertion delay must stay within 350 ps and skew within 80 ps at every
+corner, macros included, because the neighbouring partitions are built to
+the same insertion. Port budgets count from the mean clock arrival at the
+registers, so each port register's offset from that mean comes off its
+budget. Port registers therefore sit at their edge, and every output is
+driven straight from its register.
+
+11. Modes and scan
+==================
+
+The timing modes are given in the following table.
+
+=======  ========  ========  ==================================================
+Mode     Period    scan_en   Port budgets
+=======  ========  ========  ==================================================
+func     888 ps    0         L2 320 ps, DRAM 400 ps, ``xbar`` 450 ps, others
+                             320 ps
+shift    10 ns     1         4 ns on every port
+=======  ========  ========  ==================================================
+
+Every flop is replaced by a scan flop after the floorplan. After global
+placement the flops are ordered along a west-to-east path by location and
+cut into 8 chains that differ in length by at most one flop, from
+``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan flop has only an inverted
+output, so the chains invert between stages. Scan flops have no
+asynchronous reset, so every reset is synchronous.
+
+12. Sizes and margins
+=====================
+
+The setup budget of a cycle is 888 ps less 25 ps of uncertainty, with a 5%
+derate on cells and nets and 10% on the macros, which have a typical view
+only. A macro read takes 218 ps, or 240 ps derated, which leaves about
+570 ps in P3 for the tag compare, the way select and the wires. The port
+budgets are 320 ps at the L2 ports, 400 ps at the DRAM ports and 450 ps on
+``xbar``, counted from the mean clock arrival at the registers. A port
+register's offset from that mean comes off its budget, so port registers
+stand at their edge.
+
+The core was sized from the first placement of the full RTL. Its cells took
+14,296 um2 with scan flops, and the 17 macros take 10,606 um2. At 50%
+utilization that needs 49,800 um2, which at about 4:1 gives 448 um by
+112 um (50,176 um2). The clock tree's hold buffers and the ECO rounds raise
+utilization to about 54%, within the floorplan check's bound of 55%.
+
+``PACK_TILES`` is 2. At 1 the packer cannot fill a tile while it emits the
+last, and full-tile writes fall below one sector a cycle, which the
+specification requires. The synthesized cell counts at each value are kept
+in the run table.
