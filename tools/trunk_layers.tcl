@@ -7,7 +7,7 @@
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {$name in {clk clock_root clock_gate_west clock_gate_east} || [string match clock_trunk_* $name]} {
+    if {$name in {clk clock_root_net clock_gate_west_net clock_gate_east_net} || [string match clock_trunk_*_net $name]} {
         lappend trunk_nets $name
     }
 }
