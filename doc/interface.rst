@@ -276,8 +276,8 @@ write. Its result is given in the following table.
 ===============  ==============================================================
 Tile state       Result
 ===============  ==============================================================
-0, 11 to 15     written straight to DRAM; the state is unchanged. WRITE with all
-                 32 bytes set: one WRITE of one sector. WRITE with fewer
+0, 11 to 15      written straight to DRAM; the state is unchanged. WRITE
+                 with all 32 bytes set: one WRITE of one sector. WRITE with fewer
                  bytes: one WRITE_MASKED. WRITE_TILE: one WRITE of one sector
                  for each sector set, in ascending order.
 1 to 10          read-modify-write: the tile is read (constant tiles need no
@@ -385,8 +385,9 @@ FLUSH                                 waits as CONFIG, then writes back every
                                       last write-back command is accepted
 write data ahead of its request       waits in the write queue
 read credits withheld                 read data waits; when the read queue's
-                                      SRAM holds data, ``dram_rdata_ready``
-                                      falls until it has drained
+                                      SRAM holds more than one unread beat,
+                                      ``dram_rdata_ready`` falls until it
+                                      has drained to one
 ====================================  ========================================
 
 8. Latency and throughput

@@ -68,7 +68,7 @@ proc add_buffer {name master_name x y input_net} {
         utl::error FLW 951 "no cell $master_name for the clock trunk"
     }
     set inst [odb::dbInst_create $block $master $name]
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
     $output_net setSigType CLOCK
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL"} continue
