@@ -38,7 +38,7 @@ foreach branch $branches {
     while {$target - $mean > $tolerance && $steps < 6} {
         insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
             -load_pins [sta::find_pin "$name/$input"] \
-            -buffer_name clock_delay -net_name clock_delay
+            -buffer_name clock_delay -net_name clock_delay_net
         estimate_parasitics -placement
         set mean [branch_mean $pins $scene]
         incr steps

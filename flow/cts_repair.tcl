@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
     set name "[$inst getName]_clock"
     set master [$nearest getMaster]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {

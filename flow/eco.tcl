@@ -114,7 +114,7 @@ dict for {name change} $clock_plan {
         for {set step 0} {$step < $change} {incr step} {
             insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
                 -load_pins [sta::find_pin "$name/$input"] \
-                -buffer_name clock_delay -net_name clock_delay
+                -buffer_name clock_delay -net_name clock_delay_net
             incr added
         }
     } else {
@@ -130,7 +130,7 @@ utl::info FLW 987 "clock plan applied: $added delay buffers added, $removed remo
 # ahead of the endpoint.
 foreach pin $hold_pins {
     insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [sta::find_pin $pin] \
-        -buffer_name hold_fix -net_name hold_fix
+        -buffer_name hold_fix -net_name hold_fix_net
 }
 
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
