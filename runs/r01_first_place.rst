@@ -2,9 +2,9 @@
 .. r01_first_place.rst : first placement of the full RTL
 .. ===========================================================================
 
-=====================================
+======================================
 Run 1: first placement of the full RTL
-=====================================
+======================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. runs.rst : table of layout runs of cmc
 .. ===========================================================================
 
-======================
+=======================
 Berehynia-CMC run table
-======================
+=======================
 
 1. Runs
 =======
@@ -15,14 +15,59 @@ stage it reached and its figures. Slack is at the slow corner (SS, 0.63 V,
 the core. A dash marks a figure that the run did not produce. Each run has a
 short record in this folder.
 
-====  ============================  ==========  ======  =======  ======  ==========  =====  =========  =====================
-Run   Change                        Stage       WNS     TNS      Hold    Overflow    DRC    Util. (%)  Record
-====  ============================  ==========  ======  =======  ======  ==========  =====  =========  =====================
-1     first full RTL, 404 x 101 um  placement   +28.9   0       -12      -           -      61.0       ``r01_first_place``
-2     outline 448 x 112 um          placement   -       -       -        -           -      49.8       ``r02_outline``
-3     clock tree, route, ECO        signoff     +29.1   0       -1.3     0           -      -          ``r03_first_route``
-                                    quick                       (FF)
-====  ============================  ==========  ======  =======  ======  ==========  =====  =========  =====================
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Util. (%)
+     - Record
+   * - 1
+     - first full RTL, 404 x 101 um core
+     - placement
+     - +28.9
+     - 0
+     - -12 (FF)
+     - -
+     - -
+     - 61.0
+     - ``r01_first_place``
+   * - 2
+     - outline 448 x 112 um
+     - placement
+     - +51
+     - 0
+     - -
+     - -
+     - -
+     - 49.8
+     - ``r02_outline``
+   * - 3
+     - clock tree, route, two ECO rounds (netlist of 05:12)
+     - quick sign-off
+     - +28.2
+     - 0
+     - +0.24 (FF)
+     - 1,151 tracks over derated capacity, free tracks on every edge
+     - 0 (router)
+     - 53.8
+     - ``r03_first_route``
+   * - 4
+     - frozen RTL, clean checkout, full sign-off
+     - full sign-off
+     - see record
+     - 0
+     - see record
+     - 1,555 tracks over derated capacity, free tracks on every edge
+     - see record
+     - see record
+     - ``r04_signoff``
 
 2. Sizing runs
 ==============
