@@ -60,6 +60,28 @@ beside the clock pin, so each root's net spans half the core with about 20
 loads. With extracted wires its slew reaches 0.336 ns at SS. A second level
 of gate roots, one for each quarter, would keep each net under 60 um.
 
-The checks not named above (drc, gatesim, mutants, macros, clocks, sdc,
-constrained, exceptions, goals, faults, record) had not finished when this
-record was written; the next commit adds them.
+The rest of the run is given in the following table. The verdict was
+SIGNOFF FAIL: 25 checks passed; drc, clocks, electrical and record failed.
+
+===========  =======  ===========================================================
+Check        Verdict  Figure or first failing line
+===========  =======  ===========================================================
+macros       pass     19 of 19
+gatesim      pass     18 of 18, synthesized and final netlists, random starts
+mutants      pass     within the bars, six survivors listed in the README
+sdc          pass     20 of 20
+constrained  pass     19 of 19
+exceptions   pass     3 of 3
+goals        pass     4 of 4
+clocks       fail     ``port_skew/func/SS/clk: 0.070574 ns (at most 0.0444)``,
+                      50 of 1755 port registers over
+drc          fail     ``rule/M6.W.2: 411`` and ``rule/V7.M7.EN.1: 47`` markers
+record       fail     ``runs/signoff.csv has no row for cmc``
+===========  =======  ===========================================================
+
+Figures: setup slack +12.6 ps, hold slack +10.0 ps, IR drop 1.28%, power
+134.6 mW, 115,426 placed cells, utilization 54.7%, 70,898 synthesized cells.
+The project's own checks after sign-off: clock report, floorplan check,
+SLVT share (2.0%), utilization, netlist latencies (5, 5 and 3 cycles), scan
+shift through all 8 chains and the four-state run passed; the bus plan check
+failed on station positions and unbuffered runs.

@@ -26,22 +26,22 @@ record of each run.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock | 1.125 GHz (888 ps), one clock | 888 ps | design.json, constraints |
-| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | SETUP_SS | sign-off run 4 |
-| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | HOLD_ALL | sign-off run 4 |
-| Clock insertion delay, every corner, macros included | <= 350 ps | 186.5 ps (slow) | clock report, run 3 |
-| Clock skew, every corner, macros included | <= 80 ps | 31.1 ps (slow) | clock report, run 3 |
-| SLVT share of cells | <= 25% | 1.9% | own check, run 3 (clock tree stage) |
-| Static IR drop per rail, 2 mW a macro | <= 2% | IR_DROP | sign-off run 4 |
+| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | +12.6 ps | sign-off run 4 |
+| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | +24.0 ps (SS), +10.0 ps (FF) | sign-off run 4 |
+| Clock insertion delay, every corner, macros included | <= 350 ps | 186.5 ps (own clock report, run 3); 350.5 ps (sign-off figure, run 4) | clock report, sign-off |
+| Clock skew, every corner, macros included | <= 80 ps | 31.1 ps (own clock report, run 3; passes in run 4); 158 ps (sign-off figure, run 4) | clock report, sign-off |
+| SLVT share of cells | <= 25% | 2.0% | own check, run 4 |
+| Static IR drop per rail, 2 mW a macro | <= 2% | 1.28% | sign-off run 4 |
 | Metadata-hit READ, `l2_req` to `dram_cmd` | <= 5 cycles | 5 | bench and netlist check |
 | Compressed read return, `dram_rdata` to `l2_rdata` | <= 6 cycles | 5 | bench and netlist check |
 | `xbar_in` to `xbar_out` | <= 3 cycles | 3 | bench and netlist check |
 | Full-tile write throughput at hits | 1.0 sector a cycle | 1.0 | bench `test=workload` |
 | Read throughput at hits, 128-cycle round trip | 1.0 sector a cycle | 1.0 | bench `test=workload` |
 | Macro area, 17 macros | 10,606.0 to 10,606.3 um2 | 10,606.1 um2 | sign-off placement |
-| Standard cells | about 50,000 (ceiling 100,000) | 76,176 synthesized, PLACED_CELLS placed | synthesis, sign-off run 4 |
-| Utilization at the first placement | 50% | 49.8% (53.8% final) | floorplan check, runs 2 and 3 |
+| Standard cells | about 50,000 (ceiling 100,000) | 70,898 synthesized, 115,426 placed | synthesis, sign-off run 4 |
+| Utilization at the first placement | 50% | 49.8% (54.7% final) | floorplan check, runs 2 and 4 |
 | Scan | 8 chains, shift at 100 MHz | 8 chains of 2698 to 2699 flops; shift mode timed | floorplan check, sign-off |
-| DRC, LVS | no error beyond a stock block's | DRC_LVS | sign-off run 4 |
+| DRC, LVS | no error beyond a stock block's | LVS clean; DRC 411 M6.W.2 and 47 V7.M7.EN.1 markers beyond a stock block's | sign-off run 4 |
 
 ## What is closed and what is open
 
@@ -64,8 +64,14 @@ Open:
   the clock gates' feed buffers (worst 0.336 ns at SS). The two gate-root
   nets each drive about 20 feed buffers across half the core and need a
   second level of roots.
-- The checks that run 4 had not finished when this README was written are
-  named in `runs/r04_signoff.rst`.
+- Clocks: 50 of 1755 port registers lie up to 70.6 ps from the mean clock
+  arrival against 44.4 ps. The sign-off figures put insertion at 350.5 ps and
+  skew at 158 ps, while the project's own clock report passes (insertion and
+  skew within 350 and 80 ps at every corner); the two measure differently
+  and the difference is not yet explained, so the skew target stays open.
+- DRC: 411 markers of M6.W.2 and 47 of V7.M7.EN.1 on the windows checked,
+  not yet traced to their source.
+- `runs/signoff.csv` is not written, so the record check fails.
 - The route gate: on the RTL as frozen, global routing ends at -51 ps of
   setup slack in the layout tool's own estimate, against the project's
   floor of -20 ps for starting detailed routing. The release run lowered the
@@ -91,8 +97,6 @@ Open:
 - The bench's own count of outstanding tile READs is 128, while the
   interface specification now allows 130; no run reaches 129, but a run at a
   129-cycle round trip fails on that count.
-- `runs/signoff.csv` is not yet written, so the sign-off's record check
-  fails.
 
 RTL freeze: the RTL is frozen at commit 7d91380, and the outline at 448 by
 112 um, derived in the block specification, section 12. A later RTL change
