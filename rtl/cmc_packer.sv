@@ -232,23 +232,46 @@ module cmc_packer #(
     logic [2:0]             stage_row;
     logic [RECORD_BITS-1:0] stage_record;
 
+    // Both inputs are reduced side by side and the choice is made on the
+    // results, so the input select, which waits on the turn and both valids,
+    // drives one multiplexer level ahead of stage A's registers and not the
+    // two comparator levels behind it.
+    logic [63:0] source_low  [2];
+    logic [63:0] source_high [2];
+
     always_comb begin
-        logic [7:0] pixel_a;
-        logic [7:0] pixel_b;
-        logic [7:0] pair_low  [4];
-        logic [7:0] pair_high [4];
-        for (int ch = 0; ch < 4; ch++) begin
-            for (int p = 0; p < 4; p++) begin
-                pixel_a = fill_data[64 * p + 8 * ch +: 8];
-                pixel_b = fill_data[64 * p + 32 + 8 * ch +: 8];
-                pair_low[p]  = (pixel_a < pixel_b) ? pixel_a : pixel_b;
-                pair_high[p] = (pixel_a < pixel_b) ? pixel_b : pixel_a;
+        logic [255:0] data;
+        logic [7:0]   pixel_a;
+        logic [7:0]   pixel_b;
+        logic [7:0]   pair_low  [4];
+        logic [7:0]   pair_high [4];
+        logic [7:0]   quad_low;
+        logic [7:0]   quad_high;
+        for (int s = 0; s < 2; s++) begin
+            data = (s == 0) ? in_data : mt_data;
+            for (int ch = 0; ch < 4; ch++) begin
+                for (int p = 0; p < 4; p++) begin
+                    pixel_a = data[64 * p + 8 * ch +: 8];
+                    pixel_b = data[64 * p + 32 + 8 * ch +: 8];
+                    pair_low[p]  = (pixel_a < pixel_b) ? pixel_a : pixel_b;
+                    pair_high[p] = (pixel_a < pixel_b) ? pixel_b : pixel_a;
+                end
+                for (int q = 0; q < 2; q++) begin
+                    quad_low  = (pair_low[2 * q] < pair_low[2 * q + 1]) ? pair_low[2 * q]
+                                                                       : pair_low[2 * q + 1];
+                    quad_high = (pair_high[2 * q] < pair_high[2 * q + 1]) ? pair_high[2 * q + 1]
+                                                                         : pair_high[2 * q];
+                    source_low[s][16 * ch + 8 * q +: 8]  = quad_low;
+                    source_high[s][16 * ch + 8 * q +: 8] = quad_high;
+                end
             end
+        end
+        for (int ch = 0; ch < 4; ch++) begin
             for (int q = 0; q < 2; q++) begin
-                reduce_low[ch][q]  = (pair_low[2 * q] < pair_low[2 * q + 1]) ? pair_low[2 * q]
-                                                                              : pair_low[2 * q + 1];
-                reduce_high[ch][q] = (pair_high[2 * q] < pair_high[2 * q + 1]) ? pair_high[2 * q + 1]
-                                                                                : pair_high[2 * q];
+                reduce_low[ch][q]  = pick_merge ? source_low[1][16 * ch + 8 * q +: 8]
+                                                : source_low[0][16 * ch + 8 * q +: 8];
+                reduce_high[ch][q] = pick_merge ? source_high[1][16 * ch + 8 * q +: 8]
+                                                : source_high[0][16 * ch + 8 * q +: 8];
             end
         end
     end
