@@ -24,6 +24,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(CLOCK_SPEF)
 
+# The timer sees extracted wires only once the SPEF is read back. Without
+# this the plan balanced branches on cell delays alone.
+read_spef $::env(CLOCK_SPEF)
+
 # ---------------------------------------------------------------------------
 # Branches and delay step
 # ---------------------------------------------------------------------------

@@ -51,6 +51,9 @@ switch $::env(CLOCK_PARASITICS) {
     extract {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)
+        set spef [file rootname $::env(CLOCK_PORT_REPORT)].spef
+        write_spef $spef
+        read_spef $spef
     }
     default {
         fail "CLOCK_PARASITICS is $::env(CLOCK_PARASITICS), not estimate or extract"
