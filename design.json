@@ -52,6 +52,7 @@
       "+test=backpressure +seed=3",
       "+test=reset +seed=4",
       "+test=review",
+      "+test=merge",
       "+test=random +seed=11",
       "+test=random +seed=12"
     ]

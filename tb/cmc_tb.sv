@@ -540,6 +540,25 @@ module cmc_tb;
     $display("back-pressure: dram_rdata held by dram_rdata_ready in %0d cycles with read credits withheld",
              model.rdata_held_cycles - held);
     model.read_credit_limit = READ_CREDITS;
+
+    // command and write data ready only against valid
+    model.dram_settings(50, 50, 80, 80, 100, 4);
+    model.ready_on_valid = 1;
+    random_traffic(150, 6, 2, 4, 60, 25, 1);
+    wait_quiet("ready only against valid");
+    model.ready_on_valid = 0;
+
+    // single-sector reads under a round trip past 128, up to the tile READ limit
+    model.dram_settings(170, 30, 100, 100, 100, 1);
+    for (int line = 0; line < 4; line++) void'(model.push_read(model.tile_at(90 + line, 50, line % 2, 0), 8'h01));
+    wait_quiet("long round trip warm-up");
+    model.most_tile_reads = 0;
+    for (int i = 0; i < 400; i++)
+      void'(model.push_read(model.tile_at(90 + i % 4, 50, i % 2, model.rand_below(16)), 8'(1 << model.rand_below(8))));
+    wait_quiet("long round trip");
+    $display("back-pressure: at most %0d tile reads open at a round trip of 170 cycles", model.most_tile_reads);
+    model.require(model.most_tile_reads == TILE_READS,
+                  $sformatf("%0d tile reads open at most, not the limit of %0d", model.most_tile_reads, TILE_READS));
     flush_and_check("back-pressure");
   endtask
 
@@ -682,6 +701,84 @@ module cmc_tb;
   endtask
 
   // ==========================================================================
+  // Run: merge slots and range detection
+  // ==========================================================================
+
+  task automatic run_merge();
+    bit [39:0] tiles [32];
+    bit [39:0] others [3];
+    bit [31:0] pixel = 32'h3030_3030;
+    bit [31:0] clear = 32'h5555_5555;
+    int mark, row;
+    tile_t data;
+    start_run(40000, 16);
+    model.dram_settings(40, 40, 100, 100, 100, 1);
+    void'(model.push_config(0, clear));
+    void'(model.push_config(8, 32'h01));
+
+    // full tiles with a low and a high pixel in every column and channel
+    for (int i = 0; i < 32; i++) begin
+      tiles[i] = model.tile_at(110 + i / 16, 30, i / 16, i % 16);
+      void'(model.push_write_tile(tiles[i], 8'hFF, outlier_tile(pixel, i, row)));
+    end
+    for (int i = 0; i < 32; i++) void'(model.push_read(tiles[i], 8'hFF));
+    wait_quiet("outlier tiles");
+
+    // The same pixels merged into flat tiles. The old data comes back
+    // after every write has opened its slot, so all 32 hazard entries are
+    // merge slots at once, and the slots close in a burst.
+    for (int i = 0; i < 32; i++) begin
+      tiles[i] = model.tile_at(112 + i / 16, 31, i / 16, i % 16);
+      void'(model.push_write_tile(tiles[i], 8'hFF, constant_tile(pixel)));
+      model.require_state(tiles[i], STATE_D2, "flat tile ahead of its merge");
+    end
+    wait_quiet("merge setup");
+    model.dram_settings(300, 40, 100, 100, 100, 1);
+    for (int i = 0; i < 32; i++) begin
+      data = outlier_tile(pixel, i, row);
+      void'(model.push_write(tiles[i], row, '1, data[256*row +: 256]));
+    end
+    for (int i = 0; i < 32; i++) void'(model.push_read(tiles[i], 8'hFF));
+    wait_quiet("32 merge slots");
+
+    // A partial write joins the open slot of its tile also when other
+    // requests pass between, so the tile is read and written once. The
+    // slots open in turn while the old data is on its way, so every hazard
+    // entry is joined once.
+    model.dram_settings(40, 40, 100, 100, 100, 1);
+    for (int i = 0; i < 3; i++) begin
+      others[i] = model.tile_at(116, 33, 1, i);
+      void'(model.push_write_tile(others[i], 8'hFF, constant_tile(clear)));
+    end
+    for (int i = 0; i < 32; i++) begin
+      tiles[i] = model.tile_at(114 + i / 16, 32, i / 16, i % 16);
+      void'(model.push_write_tile(tiles[i], 8'hFF, constant_tile(pixel)));
+    end
+    wait_quiet("join setup");
+    model.dram_settings(500, 40, 100, 100, 100, 1);
+    mark = model.command_log.size();
+    for (int i = 0; i < 32; i++) begin
+      data = model.near_tile(model.logical(tiles[i]), KIND_D2, 0);
+      row = i % 8;
+      void'(model.push_write(tiles[i], row, 32'h0000_FFFF, data[256*row +: 256]));
+      for (int k = 0; k < 3; k++) void'(model.push_read(others[k], 8'hFF));
+      row = (i + 3) % 8;
+      void'(model.push_write(tiles[i], row, 32'hFFFF_0000, data[256*row +: 256]));
+    end
+    wait_quiet("joins behind reads");
+    for (int i = 0; i < 32; i++) begin
+      int reads = model.commands_to(mark, tiles[i], DRAM_READ);
+      int writes = model.commands_to(mark, tiles[i], DRAM_WRITE);
+      if (reads != 1 || writes != 1)
+        model.fail($sformatf("tile %h, two partial writes joined in one slot: %0d READs and %0d WRITEs, expected one of each",
+                             tiles[i], reads, writes));
+    end
+    for (int i = 0; i < 32; i++) void'(model.push_read(tiles[i], 8'hFF));
+    flush_and_check("merge");
+    $display("FIGURE cycles %0d", model.cycle);
+  endtask
+
+  // ==========================================================================
   // Run: random traffic
   // ==========================================================================
 
@@ -739,6 +836,7 @@ module cmc_tb;
           "backpressure": run_backpressure();
           "reset":        run_reset();
           "review":       run_review();
+          "merge":        run_merge();
           "random":       run_random();
           default:        model.fail($sformatf("no run named %s", name));
         endcase

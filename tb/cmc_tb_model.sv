@@ -131,6 +131,12 @@ package cmc_tb_model;
     int        ready_percent [3];
     int        stall_longest [3];
     int        stall_left [3];
+
+    // A controller may raise ready only against a valid it already sees.
+    // With ready_on_valid set, the command and write data channels do so,
+    // and a design whose valid waits for ready hangs.
+    bit        ready_on_valid;
+
     bit        cmd_waiting;
     bit [47:0] cmd_waiting_word;
     int        cmd_valid_since;
@@ -187,6 +193,7 @@ package cmc_tb_model;
       last_progress = 0;
       late_credit_reported = 0;
       cmd_valid_since = 0;
+      ready_on_valid = 0;
       cmd_waiting_word = '0;
       wdata_waiting_beat = '0;
       for (int c = 0; c < 3; c++) stall_left[c] = 0;
@@ -220,8 +227,13 @@ package cmc_tb_model;
       finished = 1;
       $display("run %s seed %0d: %0d cycles, %0d requests, %0d read beats, %0d write beats, %0d DRAM commands, %0d errors",
                test_name, seed, cycle, requests_sent, rdata_cycles.size(), wdata_cycles.size(), command_count, errors);
-      if (errors == 0) $display("BENCH PASS");
-      else $display("BENCH FAIL: %0d errors, the first at cycle %0d", errors, first_error_cycle);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        // $error also gives the simulator a failing exit status
+        $display("BENCH FAIL: %0d errors, the first at cycle %0d", errors, first_error_cycle);
+        $error("bench failed");
+      end
       $finish;
     endfunction
 
@@ -406,7 +418,8 @@ package cmc_tb_model;
     // ========================================================================
 
     function bit [39:0] tile_at(int tag, int set, int bank, int index);
-      bit [27:0] tag_bits = 28'(DATA_TAG + tag);
+      bit [27:0] tag_bits = {12'(mix64(64'(tag))), 16'(tag)};
+      tag_bits[DATA_TAG_BIT] = 1'b1;
       return {tag_bits, 7'(set), 1'(bank), 4'(index)};
     endfunction
 
@@ -887,7 +900,7 @@ package cmc_tb_model;
       bit go;
 
       // commands
-      go = channel_go(0);
+      go = channel_go(0) && (!ready_on_valid || dram_cmd_valid === 1'b1);
       dram_cmd_ready = go;
       if (cmd_waiting) begin
         if (dram_cmd_valid !== 1'b1) fail($sformatf("dram_cmd_valid fell before its transfer (command %h)", cmd_waiting_word));
@@ -905,7 +918,7 @@ package cmc_tb_model;
       cmd_waiting_word = dram_cmd;
 
       // write data
-      go = channel_go(1);
+      go = channel_go(1) && (!ready_on_valid || dram_wdata_valid === 1'b1);
       dram_wdata_ready = go;
       if (wdata_waiting) begin
         if (dram_wdata_valid !== 1'b1) fail("dram_wdata_valid fell before its transfer");
@@ -1056,6 +1069,16 @@ package cmc_tb_model;
       for (int i = mark; i < command_log.size(); i++)
         if (command_address[command_log[i] % SLOTS][42:3] == tile) return command_log[i] % SLOTS;
       return -1;
+    endfunction
+
+    // data commands of one kind logged from mark on that touch a tile
+    function int commands_to(int mark, bit [39:0] tile, bit [1:0] op);
+      int count = 0;
+      for (int i = mark; i < command_log.size(); i++) begin
+        int slot = command_log[i] % SLOTS;
+        if (!command_meta[slot] && command_op[slot] == op && command_address[slot][42:3] == tile) count++;
+      end
+      return count;
     endfunction
 
     // sectors a cycle over beats first to last

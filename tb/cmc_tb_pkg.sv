@@ -38,16 +38,17 @@ package cmc_tb_pkg;
   localparam int REQUEST_CREDITS = 8;
   localparam int WRITE_CREDITS   = 64;
   localparam int READ_CREDITS    = 255;
-  localparam int TILE_READS      = 128;
-  localparam int ALL_READS       = 130;
+  localparam int TILE_READS      = 130;
+  localparam int ALL_READS       = TILE_READS + 2;
 
   // Metadata lives in one of two regions, at base register 0 (after reset)
-  // or META_OTHER. Unwritten sectors there read as zero, every other
-  // unwritten sector as a hash of its address. Data tags start at DATA_TAG,
-  // so that data and both metadata regions stay apart.
-  localparam bit [31:0] META_OTHER  = 32'h0000_4000;
-  localparam bit [42:0] WINDOW_SIZE = 43'd1 << 20;
-  localparam int        DATA_TAG    = 'h200;
+  // or META_OTHER, each as large as the 36-bit line index. Unwritten sectors
+  // there read as zero, every other unwritten sector as a hash of its
+  // address. Every data tag has a bit at or above DATA_TAG_BIT set, so that
+  // data lies above both regions while its other upper bits still toggle.
+  localparam bit [31:0] META_OTHER   = 32'h0200_0000;
+  localparam bit [42:0] WINDOW_SIZE  = 43'd1 << 36;
+  localparam int        DATA_TAG_BIT = 22;
 
   // A request waits gap idle cycles after the one before it. A write beat
   // goes lag cycles after its request at the earliest, or at any time,
@@ -191,6 +192,23 @@ package cmc_tb_pkg;
       KIND_CONSTANT: return 32'h0;
       default: return 32'hFF_FF_FF_FF;
     endcase
+  endfunction
+
+  // A flat tile with one low and one high pixel in one channel, at
+  // neighbouring columns of one row. Index 0 to 31 walks every column and
+  // channel. The spread passes the D2 range, or the D4 range at every
+  // other column of a channel.
+  function automatic tile_t outlier_tile(bit [31:0] pixel, int index, output int row);
+    /* verilator no_inline_task */
+    tile_t tile = constant_tile(pixel);
+    int channel = index % 4;
+    int column = index / 4 % 8;
+    int step = (channel == 3) ? 1 : 2;
+    if ((column + channel) % 2 == 1) step *= (channel == 3) ? 2 : 4;
+    row = (column + channel) % 8;
+    tile[256*row + 32*column + 8*channel +: 8] = pixel[8*channel +: 8] - 8'(step);
+    tile[256*row + 32*((column + 1) % 8) + 8*channel +: 8] = pixel[8*channel +: 8] + 8'(step);
+    return tile;
   endfunction
 
   // ==========================================================================
