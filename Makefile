@@ -75,6 +75,7 @@ export PROJECT_DIR SYNTH_NETLIST FUNC_SDC MACRO_LIB_FILES MACRO_LEF_FILES PACK_T
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/sizing.mk
 include flow/eco.mk
 
 # The platform sets its own list of barred cells, so the flow's list goes on

@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module cmc_tb;
+module cmc_tb #(
+  parameter int PACK_TILES = 2
+);
 
   import cmc_tb_pkg::*;
   import cmc_tb_model::*;
@@ -39,7 +41,8 @@ module cmc_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  cmc dut (.*);
+  // Tile buffers of the design, set apart only for the sizing runs
+  cmc #(.PACK_TILES(PACK_TILES)) dut (.*);
 
   bench_model model;
   real        period_ns;
