@@ -14,6 +14,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
+set ::core_x0 $core_x0
+set ::core_x1 $core_x1
 set ::core_y0 [expr {double([$core yMin]) / $dbu}]
 set ::core_y1 [expr {double([$core yMax]) / $dbu}]
 
@@ -56,6 +58,27 @@ proc free_height {x y} {
     }
     if {$best eq ""} {
         utl::error FLW 950 "no free height for a clock buffer at x $x"
+    }
+    return $best
+}
+
+# Nearest free place to (x, y), above or below the macros at x or beside
+# them at height y, as {x y}.
+proc free_spot {x y} {
+    set best [list $x [free_height $x $y]]
+    set best_distance [expr {abs([lindex $best 1] - $y)}]
+    foreach keepout $::keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$y < $y0 || $y > $y1} continue
+        foreach candidate [list [expr {$x0 - 0.6}] [expr {$x1 + 0.6}]] {
+            if {$candidate < $::core_x0 + 0.6 || $candidate > $::core_x1 - 0.6} continue
+            set height [free_height $candidate $y]
+            set distance [expr {abs($candidate - $x) + abs($height - $y)}]
+            if {$distance < $best_distance} {
+                set best [list $candidate $height]
+                set best_distance $distance
+            }
+        }
     }
     return $best
 }
@@ -114,8 +137,11 @@ utl::info FLW 952 "[llength $registers] register and [llength $gates] gate clock
 # ---------------------------------------------------------------------------
 set pin_box  [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
 set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set root_y   [free_height $pin_x [expr {$::core_y1 - 1.0}]]
-set root_net [add_buffer clock_root BUFx24_ASAP7_75t_L $pin_x $root_y $clock_net]
+# The north metadata bank stands below the pin, so the root and the gate
+# roots go to the nearest free place, beside the bank if that is nearer
+# than below it. Below it the clk wire took 100 um and 32 fF.
+lassign [free_spot $pin_x [expr {$::core_y1 - 1.0}]] root_x root_y
+set root_net [add_buffer clock_root BUFx24_ASAP7_75t_L $root_x $root_y $clock_net]
 foreach iterm [concat $registers $gates] {
     $iterm disconnect
 }
@@ -161,15 +187,24 @@ utl::info FLW 953 "clock taps carry [join $tap_loads {, }] registers"
 # ---------------------------------------------------------------------------
 # The tree builder balances each listed net alone, so a gate hung on a tap
 # would start its own tree a whole tap tree late. The gates instead take the
-# clock from two gate roots beside the root, one for each half, each gate
-# through a buffer of its own. Every gate first moves to the middle of its
-# registers, so that its tree starts where its loads are.
+# clock from two gate roots beside the root, one for each half. A gate root
+# drives the gate taps of its half, each at the middle of up to six gates of
+# one slice, and the gates hang on their tap. Driven straight from the roots
+# through a feed buffer each, the far gates of each half saw over 320 ps of
+# slew, and one tap for all 17 gates of a slice took 80 ps. Every gate first
+# moves to the middle of its registers, so that its tree starts where its
+# loads are.
 set gate_nets {}
 foreach side {west east} offset {-2.0 2.0} {
-    set x [expr {$pin_x + $offset}]
-    lappend gate_nets [add_buffer clock_gate_$side BUFx24_ASAP7_75t_L $x [free_height $x $root_y] $clock_net]
+    lassign [free_spot [expr {$root_x + $offset}] $root_y] x y
+    lappend gate_nets [add_buffer clock_gate_$side BUFx16f_ASAP7_75t_L $x $y $clock_net]
 }
-set gate_index 0
+
+proc by_x {a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+}
+
+set slice_gates [lrepeat $tap_count {}]
 foreach iterm $gates {
     set inst [$iterm getInst]
     set sum_x 0.0
@@ -189,9 +224,34 @@ foreach iterm $gates {
     }
     lassign [$inst getLocation] x y
     set x [expr {double($x) / $dbu}]
-    set y [expr {double($y) / $dbu}]
-    set gate_net [lindex $gate_nets [expr {$x > $pin_x}]]
-    $iterm connect [add_buffer clock_gate_[incr gate_index] BUFx6f_ASAP7_75t_L [expr {$x - 1.0}] $y $gate_net]
+    set slice [expr {max(0, min($tap_count - 1, int(($x - $core_x0) / $core_width * $tap_count)))}]
+    lset slice_gates $slice [concat [lindex $slice_gates $slice] [list $iterm]]
+}
+
+set gate_tap_load 6
+for {set slice 0} {$slice < $tap_count} {incr slice} {
+    set members [lsort -command by_x [lindex $slice_gates $slice]]
+    set groups [expr {([llength $members] + $gate_tap_load - 1) / $gate_tap_load}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {$group * [llength $members] / $groups}]
+        set last  [expr {($group + 1) * [llength $members] / $groups - 1}]
+        set tap_gates [lrange $members $first $last]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $tap_gates {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + double($x) / $dbu}]
+            set sum_y [expr {$sum_y + double($y) / $dbu}]
+        }
+        set x [expr {$sum_x / [llength $tap_gates]}]
+        set y [free_height $x [expr {$sum_y / [llength $tap_gates]}]]
+        set root [lindex $gate_nets [expr {2 * $slice / $tap_count}]]
+        set tap_net [add_buffer clock_gate_tap_${slice}_$group BUFx16f_ASAP7_75t_L $x $y $root]
+        foreach iterm $tap_gates {
+            $iterm connect $tap_net
+        }
+        utl::info FLW 955 "gate tap ${slice}_$group drives [llength $tap_gates] clock gates"
+    }
 }
 foreach net $gate_nets {
     lappend trunk_nets [$net getName]

@@ -136,6 +136,9 @@ report_worst_slack -min
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+# Repeaters again after the tree, with a margin under the bus plan's 100 um
+# for the moves of legalization.
+repair_design -max_wire_length 80
 repair_timing_helper
 detailed_placement
 check_placement

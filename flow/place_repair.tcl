@@ -7,8 +7,9 @@
 
 estimate_parasitics -placement
 
-# Repeaters on every run longer than the bus plan's spacing of 100 um.
-repair_design -max_wire_length 100
+# Repeaters on every run longer than 80 um, a margin under the bus plan's
+# spacing of 100 um for the moves of legalization.
+repair_design -max_wire_length 80
 repair_timing -setup -skip_last_gasp
 report_worst_slack -max
 report_tns

@@ -38,8 +38,8 @@ foreach {name low high patterns} $fences {
             }
         }
         if {!$count} {
-            utl::error FLW 960 "no register matches $pattern for the $name fence"
+            utl::error FLW 964 "no register matches $pattern for the $name fence"
         }
-        utl::info FLW 961 [format "fence %-7s %5.1f to %5.1f um, %4d registers of %s" $name $low $high $count $pattern]
+        utl::info FLW 965 [format "fence %-7s %5.1f to %5.1f um, %4d registers of %s" $name $low $high $count $pattern]
     }
 }
