@@ -357,6 +357,8 @@ OWN_CHECKS ?= clock-report check-floorplan check-floorplan-final \
 
 # Sign-off of a block this size fits in memory with 4 cores.
 SIGNOFF_CORES ?= 4
+# --record here writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS  ?=
 
 .PHONY: signoff signoff-quick own-checks
 
@@ -364,7 +366,7 @@ SIGNOFF_CORES ?= 4
 # project's own checks. All of them run, and any failure fails the target.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@status=0; \
-	signoff run signoff/cmc.toml -j $(SIGNOFF_CORES) --out build/signoff/cmc || status=1; \
+	signoff run signoff/cmc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/cmc || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
