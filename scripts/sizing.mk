@@ -13,19 +13,23 @@ sizing: sizing-place sizing-bench
 # Each value is synthesized and placed in a build folder of its own.
 sizing-place:
 	@mkdir -p $(SIZING_DIR)
-	@for tiles in $(SIZING_VALUES); do \
+	@set -o pipefail; for tiles in $(SIZING_VALUES); do \
 	  $(MAKE) --no-print-directory BUILD_DIR=build/flow_p$$tiles PACK_TILES=$$tiles place > $(SIZING_DIR)/place_$$tiles.log 2>&1 \
 	    || { tail -20 $(SIZING_DIR)/place_$$tiles.log; exit 1; }; \
 	  awk -v tiles=$$tiles -f scripts/placed_count.awk build/flow_p$$tiles/cmc_placed.def; \
 	done | tee $(SIZING_DIR)/placed_counts.txt
 
-# The workload run at each value. The bench fails a write rate under one
-# sector a cycle, so the run's exit status is not the result here: the
-# figure lines are.
+# The workload run at each value, on a copy of the top whose PACK_TILES
+# default is changed, because sign-off holds the bench to the design's own
+# parameters. The bench fails a write rate under one sector a cycle, so the
+# run's exit status is not the result here: the figure lines are.
 sizing-bench:
 	@mkdir -p $(SIZING_DIR)
-	@for tiles in $(SIZING_VALUES); do \
-	  $(call run_simulation,cmc_tb,$(BENCH_FILES) $(DESIGN_FILES) $(MACRO_MODELS) $(RTL_CELL_MODELS),-G PACK_TILES=$$tiles +test=workload,$(SIZING_DIR)/workload_$$tiles.log); \
+	@set -o pipefail; for tiles in $(SIZING_VALUES); do \
+	  sed "s/parameter int PACK_TILES = [0-9]*/parameter int PACK_TILES = $$tiles/" rtl/cmc.sv > $(SIZING_DIR)/cmc_$$tiles.sv; \
+	  grep -q "parameter int PACK_TILES = $$tiles\b" $(SIZING_DIR)/cmc_$$tiles.sv \
+	    || { echo "PACK_TILES $$tiles: the parameter of rtl/cmc.sv was not found"; exit 1; }; \
+	  $(call run_simulation,cmc_tb,$(BENCH_FILES) $(filter-out rtl/cmc.sv,$(DESIGN_FILES)) $(SIZING_DIR)/cmc_$$tiles.sv $(MACRO_MODELS) $(RTL_CELL_MODELS),+test=workload,$(SIZING_DIR)/workload_$$tiles.log); \
 	  grep -q '^FIGURE write_sectors_per_cycle' $(SIZING_DIR)/workload_$$tiles.log \
 	    || { echo "PACK_TILES $$tiles: the workload run gave no figure"; tail -20 $(SIZING_DIR)/workload_$$tiles.log; exit 1; }; \
 	  echo "PACK_TILES $$tiles: $$(grep '^FIGURE' $(SIZING_DIR)/workload_$$tiles.log | grep sectors | tr '\n' ' ')"; \

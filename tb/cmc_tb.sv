@@ -4,9 +4,7 @@
 
 `timescale 1ns/1ps
 
-module cmc_tb #(
-  parameter int PACK_TILES = 2
-);
+module cmc_tb;
 
   import cmc_tb_pkg::*;
   import cmc_tb_model::*;
@@ -41,8 +39,7 @@ module cmc_tb #(
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  // Tile buffers of the design, set apart only for the sizing runs
-  cmc #(.PACK_TILES(PACK_TILES)) dut (.*);
+  cmc dut (.*);
 
   bench_model model;
   real        period_ns;
