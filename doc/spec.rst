@@ -616,17 +616,28 @@ west. Pins are on M4 and M6. On the west edge, from north to south, they are
 and scan pins are on the north edge near its middle.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 straps over
-the rows and over the macros' M4 pins, and an M8 and M9 mesh whose M9 straps
-are the block's supply pins. M6 and M7 carry only the vias between M5 and
-M8.
+the rows and over the macros' M4 pins, M6 straps (0.288 um at a 10.8 um
+pitch) and M7 straps (0.544 um at a 21.6 um pitch), and an M8 and M9 mesh
+whose M9 straps are the block's supply pins. Each pair of adjacent strap
+layers is joined by its own vias, because a via stack from M5 straight to M8
+leaves M6 pads wider than the 640 nm that M6 allows.
+
+The station and port registers of the wide buses are fenced into the
+windows of the bus plan before placement, and placement and the clock tree
+step buffer every net longer than 80 um.
 
 10. Clocking
 ============
 
-``clk`` enters at the middle of the north edge. A root buffer below the pin
-drives a trunk west and east along the corridor, and the clock tree builder
-builds the leaves beneath it. The macros' clock pins are balanced with the
-flops. Insertion delay must stay within 350 ps and skew within 80 ps at every
+``clk`` enters at the middle of the north edge. The root buffer stands
+beside the north metadata bank, the nearest free place to the pin, and
+drives a trunk west and east along the corridor to eight taps, one for each
+eighth of the core's width. The clock gates take the clock from two gate
+roots beside the root, one for each half, through gate taps that each serve
+up to six gates of one eighth. The clock tree builder builds the leaves
+beneath the taps and the gates, and delay buffers ahead of the early
+branches balance them on the extracted layout. The macros' clock pins are
+balanced with the flops. Insertion delay must stay within 350 ps and skew within 80 ps at every
 corner, macros included, because the neighbouring partitions are built to
 the same insertion. Port budgets count from the mean clock arrival at the
 registers, so each port register's offset from that mean comes off its
