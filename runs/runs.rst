@@ -68,24 +68,57 @@ short record in this folder.
      - see record
      - see record
      - ``r04_signoff``
+   * - 5
+     - packer input select reduced per input (5d379e4)
+     - placement
+     - +34.6
+     - 0
+     - -
+     - -
+     - -
+     - 49.1
+     - ``r05_packer_sizing``
+   * - 6
+     - M6 and M7 straps, station fences, gate taps, clock report reads
+       the SPEF (e6674e0)
+     - final (flow)
+     - -30.2 placed, +1.95 global route, +36.5 final
+     - 0 final
+     - -
+     - 1,343 tracks over derated capacity, no edge short of tracks
+     - -
+     - 49.8
+     - ``r06_grid_fences_clock``
+   * - 7
+     - full sign-off of run 6's layout (211c1cf)
+     - full sign-off
+     - +36.8
+     - 0
+     - +4.0 (FF)
+     - as run 6
+     - 0 beyond a stock block's
+     - 53.8
+     - ``r07_signoff``
 
 2. Sizing runs
 ==============
 
-``PACK_TILES`` was synthesized at each value on the RTL of run 1. The cell
-counts are given in the following table (standard cells, without the 17
-macros).
+``PACK_TILES`` was synthesized at each value on the RTL of run 1, and
+synthesized and placed at each value by ``make sizing`` on commit 5d379e4
+(run 5). The cell counts are given in the following table (standard cells,
+without taps and the 17 macros).
 
-===========  ===========  ======  =======  ===========
-PACK_TILES   Synthesis    Flops   Buffers  Placed
-===========  ===========  ======  =======  ===========
-1            71,884       19,381  127      not placed
-2            76,176       21,590  184      87,067
-3            79,355       23,797  215      not placed
-===========  ===========  ======  =======  ===========
+==========  ===============  ===============  ===============  ==================
+PACK_TILES  Synthesis,       Synthesis,       Placed,          Full-tile writes,
+            run 1 RTL        5d379e4          5d379e4          sectors a cycle
+==========  ===============  ===============  ===============  ==================
+1           71,884           68,102           76,308           0.681
+2           76,176           71,712           81,990           1.000
+3           79,355           75,168           85,161           1.000
+==========  ===============  ===============  ===============  ==================
 
 Every value lands far above the estimate of 50,000 cells, so the sizing rule
 (the placed count nearest 50,000) would pick 1. At 1, full-tile writes fall
-to 0.67 sector a cycle in the packer's own bench, below the specification's
-one sector a cycle, which is a locked goal. ``PACK_TILES`` stays at 2, the
-smallest value that meets it. The placed counts at 1 and 3 were not run.
+to 0.681 sector a cycle in the bench's workload run, below the
+specification's one sector a cycle, which is a locked goal. ``PACK_TILES``
+stays at 2, the smallest value that meets it.

@@ -13,90 +13,83 @@ return bus through three pipeline stations. It is one flat ASAP7 block with
 ![Routed layout of cmc](doc/images/cmc_routed.png)
 
 The picture is the routed layout (448 by 112 um core) of run 3 in
-`runs/runs.rst`, drawn from its final DEF; the layout of run 4 differs only
-in ECO buffers.
+`runs/runs.rst`, drawn from its final DEF. Run 7 has the same floorplan,
+with the bus stations fenced at their windows and M6 and M7 power straps.
 
 ## Targets and results
 
 The targets are the specification's, and the locked limits stand in
 `signoff/cmc.limits.toml`. The figures come from the runs named in the
-table, on the commit given there. `runs/runs.rst` holds the run table and a
-record of each run.
+table. `runs/runs.rst` holds the run table and a record of each run. Run 7
+is the full sign-off made by `make signoff SIGNOFF_ARGS=--record` on commit
+211c1cf (RTL last changed in 5d379e4, layout scripts in e6674e0), whose
+figures stand in `runs/signoff.csv`. Run 6 is the same layout's flow and
+clock report.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock | 1.125 GHz (888 ps), one clock | 888 ps | design.json, constraints |
-| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | +12.6 ps | sign-off run 4 |
-| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | +24.0 ps (SS), +10.0 ps (FF) | sign-off run 4 |
-| Clock insertion delay, every corner, macros included | <= 350 ps | 186.5 ps (own clock report, run 3); 350.5 ps (sign-off figure, run 4) | clock report, sign-off |
-| Clock skew, every corner, macros included | <= 80 ps | 31.1 ps (own clock report, run 3; passes in run 4); 158 ps (sign-off figure, run 4) | clock report, sign-off |
-| SLVT share of cells | <= 25% | 2.0% | own check, run 4 |
-| Static IR drop per rail, 2 mW a macro | <= 2% | 1.28% | sign-off run 4 |
+| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | +36.8 ps | sign-off run 7 |
+| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | +21.7 ps (SS), +4.0 ps (FF) | sign-off run 7 |
+| Placed setup slack at SS, ideal clocks (trial netlist goal) | >= -44 ps | -30.2 ps | flow report, run 6 |
+| Clock insertion delay, every corner, macros included | <= 350 ps | 398.3 ps latest, 367.6 ps mean at SS; 304.5 ps at TT, 254.0 ps at FF | clock report, run 6; sign-off run 7 (mean) |
+| Clock skew, every corner, macros included | <= 80 ps | 48.0 ps (SS), 35.6 ps (TT), 32.8 ps (FF); sign-off 33.5 ps | clock report, run 6; sign-off run 7 |
+| Port register offset from the mean clock arrival | <= 44.4 ps | 16.2 ps | sign-off run 7 |
+| SLVT share of cells | <= 25% | 3.6% | own check after sign-off run 7 |
+| Static IR drop per rail, 2 mW a macro | <= 2% | 3.09% (VDD), 3.67% (VSS) | sign-off run 7 |
 | Metadata-hit READ, `l2_req` to `dram_cmd` | <= 5 cycles | 5 | bench and netlist check |
 | Compressed read return, `dram_rdata` to `l2_rdata` | <= 6 cycles | 5 | bench and netlist check |
 | `xbar_in` to `xbar_out` | <= 3 cycles | 3 | bench and netlist check |
-| Full-tile write throughput at hits | 1.0 sector a cycle | 1.0 | bench `test=workload` |
-| Read throughput at hits, 128-cycle round trip | 1.0 sector a cycle | 1.0 | bench `test=workload` |
-| Macro area, 17 macros | 10,606.0 to 10,606.3 um2 | 10,606.1 um2 | sign-off placement |
-| Standard cells | about 50,000 (ceiling 100,000) | 70,898 synthesized, 115,426 placed | synthesis, sign-off run 4 |
-| Utilization at the first placement | 50% | 49.8% (54.7% final) | floorplan check, runs 2 and 4 |
-| Scan | 8 chains, shift at 100 MHz | 8 chains of 2698 to 2699 flops; shift mode timed | floorplan check, sign-off |
-| DRC, LVS | no error beyond a stock block's | LVS clean; DRC 411 M6.W.2 and 47 V7.M7.EN.1 markers beyond a stock block's | sign-off run 4 |
+| Full-tile write throughput at hits | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 7 |
+| Read throughput at hits, 128-cycle round trip | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 7 |
+| Macro area, 17 macros | 10,606.0 to 10,606.3 um2 | 10,606.1 um2 | sign-off run 7 |
+| Standard cells | about 50,000 (ceiling 100,000) | 71,712 synthesized, 87,075 placed without taps | synthesis, run 6 |
+| Utilization at the first placement | 50% | 49.8% (53.8% final) | runs 6 and 7 |
+| Scan | 8 chains, shift at 100 MHz | 8 chains of 2709 to 2710 flops; shift mode timed | floorplan check, sign-off run 7 |
+| DRC, LVS | no error beyond a stock block's | none beyond a stock block's; LVS clean | sign-off run 7 |
+| Power, workload at TT | - | 137.4 mW | sign-off run 7 |
 
 ## What is closed and what is open
 
-The block is **not signed off**. Run 4 of `runs/runs.rst` is the first
-full sign-off run, made by `make signoff` from a clean checkout of commit
-be3ce7d (with the route gate's setup floor lowered to -60 ps, see below),
-and its misses are listed in `signoff/pending` with their figures.
+The block is **not signed off**. Sign-off run 7 passed 27 checks and
+failed one, static IR drop. Its misses are listed in `signoff/pending`.
 
-Closed in run 4: every bench run on the RTL, coverage, equivalence of the
-final netlist with the synthesized one and with the RTL, structure,
-crossings, setup and hold in both modes at SS, TT and FF with extracted
-parasitics, parasitics on every loaded net, power, static IR drop within 2%
-on each rail, placement, grid, LVS, and the size bound. The bus plan, the
-protocol models and the reference model exist, and coverage and mutants run
-in CI.
+Closed in run 7: every bench run on the RTL (10 runs), coverage, mutants
+(30 of 30 in the full draw, 18 of 20 in the control draw), gate-level
+simulation of the synthesized and the final netlist, equivalence,
+structure, crossings, setup and hold in both modes at SS, TT and FF with
+extracted parasitics, clock slew and port-register skew at every corner,
+electrical limits, parasitics, power, placement, grid, routing, DRC
+(the M6.W.2 and V7.M7.EN.1 markers of run 4 are gone), LVS, the size bound
+and the goals. Placed slack is within the trial netlist's goal, and CI
+(`make ci`) passed from a clean clone of commit 211c1cf in 7 min 44 s, with
+an empty home folder.
 
 Open:
 
-- Electrical: 18 to 19 pins over the 0.32 ns slew limit, at the inputs of
-  the clock gates' feed buffers (worst 0.336 ns at SS). The two gate-root
-  nets each drive about 20 feed buffers across half the core and need a
-  second level of roots.
-- Clocks: 50 of 1755 port registers lie up to 70.6 ps from the mean clock
-  arrival against 44.4 ps. The sign-off figures put insertion at 350.5 ps and
-  skew at 158 ps, while the project's own clock report passes (insertion and
-  skew within 350 and 80 ps at every corner); the two measure differently
-  and the difference is not yet explained, so the skew target stays open.
-- DRC: 411 markers of M6.W.2 and 47 of V7.M7.EN.1 on the windows checked,
-  not yet traced to their source.
-- `runs/signoff.csv` is not written, so the record check fails.
-- The route gate: on the RTL as frozen, global routing ends at -51 ps of
-  setup slack in the layout tool's own estimate, against the project's
-  floor of -20 ps for starting detailed routing. The release run lowered the
-  floor to -60 ps; the ECO rounds then closed setup at sign-off. The path is
-  a cross-unit one from the merge's old-sector count to the write queue's
-  head register, and wants a register in the RTL.
-- Placed slack at the slow corner is -107 ps before the clock tree's repair
-  (the packer's input select, about 26 logic levels), against the trial
-  netlist goal of -44 ps.
-- The cell count: 76,176 cells after synthesis at `PACK_TILES` = 2, against
-  the plan's estimate of 50,000 (the ceiling of the limits is 100,000). At 1
-  the count is 71,884 and full-tile writes fall below one sector a cycle, so
-  `PACK_TILES` stays at 2.
-- The bus plan check fails: the placer spreads the station registers outside
-  their planned windows, and some unbuffered runs exceed 100 um. The stations
-  need pre-placement.
-- The flow's own drop analysis read 2.43% on VDD and 2.27% on VSS in run 3,
-  while sign-off's own drop check passes; the two differ in their feeds.
-- Six mutants survive (within the bars): the write-data station's load term,
-  one bit of the request queue's address, the merge ready search, the write
-  queue's bypass, and two in redundant logic. Each needs a better test, which
-  is not yet written.
-- The bench's own count of outstanding tile READs is 128, while the
-  interface specification now allows 130; no run reaches 129, but a run at a
-  129-cycle round trip fails on that count.
+- Static IR drop: 3.09% on VDD and 3.67% on VSS against 2%, at the north
+  metadata bank's tag macro. The M6 and M7 straps that replaced the direct
+  via stacks from M5 to M8 (to clear the DRC markers) feed the macros' M5
+  straps through far fewer vias than the stacks did. Run 4 read 1.28%.
+- Clock insertion delay at SS: 398.3 ps at the latest register and 367.6 ps
+  mean, against 350 ps. The packer's sixteen row gates are the latest
+  branches, with a root buffer and three more levels behind each gate, and
+  every other branch is delayed to meet them. TT and FF are within it.
+- The bus plan check still fails 10 rules: seven runs of up to 132.7 um
+  against the 100 um repeater spacing, from buffers that timing repair adds
+  after the repeater pass, and long M2 and M3 pieces of the write, read
+  return and crossbar buses. Every station now lies in its window.
+- The cell count: 71,712 cells after synthesis at `PACK_TILES` = 2,
+  against the plan's estimate of 50,000 (the ceiling of the limits is
+  100,000). At 1 the placed count is nearest 50,000, but full-tile writes
+  fall to 0.681 sectors a cycle, so `PACK_TILES` stays at 2 (run 5).
+- Two mutants of the earlier draws have no killing test: one in the
+  metadata bank's miss tag register, which is equivalent by argument (the
+  tag cannot change while a miss is open), and one that sends every write
+  beat through the write queue's flop stage, which only delays some
+  writes by a cycle, a latency the specification does not bound.
+- Timing of the macros rests on their typical-only views, with a 10%
+  derate.
 
 RTL freeze: the RTL is frozen at commit 7d91380, and the outline at 448 by
 112 um, derived in the block specification, section 12. A later RTL change
