@@ -12,9 +12,10 @@ return bus through three pipeline stations. It is one flat ASAP7 block with
 
 ![Routed layout of cmc](doc/images/cmc_routed.png)
 
-The picture is the routed layout (448 by 112 um core) of run 3 in
-`runs/runs.rst`, drawn from its final DEF. Run 7 has the same floorplan,
-with the bus stations fenced at their windows and M6 and M7 power straps.
+The picture is the routed layout (448 by 112 um core) of run 6 in
+`runs/runs.rst`, which run 7 signed off, drawn from its final DEF by
+`flow/draw_layout.tcl` (`make final`) and reduced to 1200 pixels and 64
+colours. Supply wires are left out.
 
 ## Targets and results
 
