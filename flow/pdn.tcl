@@ -16,14 +16,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # The M9 straps are the supply pins of the block. M6 and M7 carry straps of
 # their own, because the pads of a via stack from M5 straight to M8 are wider
-# than M6 allows (640 nm) and enclose V7 too narrowly.
+# than M6 allows (640 nm) and enclose V7 too narrowly. At half this density
+# the straps fed the macros through too few vias (3.7% of static drop).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 9.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.3
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 3.6
 add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 1.6
 add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 4.0
 
