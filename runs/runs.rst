@@ -99,6 +99,16 @@ short record in this folder.
      - 0 beyond a stock block's
      - 53.8
      - ``r07_signoff``
+   * - 8
+     - M6 and M7 straps at twice the density (31efd71), full sign-off
+     - full sign-off, SIGNOFF PASS
+     - -40.4 placed, +5.7 sign-off
+     - 0
+     - +9.6 (FF)
+     - 3,107 tracks over derated capacity, no edge short of tracks
+     - 0 beyond a stock block's
+     - 54.9
+     - ``r08_signoff``
 
 2. Sizing runs
 ==============

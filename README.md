@@ -37,7 +37,7 @@ clock report.
 | Clock skew, every corner, macros included | <= 80 ps | 48.0 ps (SS), 35.6 ps (TT), 32.8 ps (FF); sign-off 33.5 ps | clock report, run 6; sign-off run 7 |
 | Port register offset from the mean clock arrival | <= 44.4 ps | 16.2 ps | sign-off run 7 |
 | SLVT share of cells | <= 25% | 3.6% | own check after sign-off run 7 |
-| Static IR drop per rail, 2 mW a macro | <= 2% | 3.09% (VDD), 3.67% (VSS) | sign-off run 7 |
+| Static IR drop per rail, 2 mW a macro | <= 2% | 1.94% (run 8); 3.67% in run 7 | sign-off runs 7 and 8 |
 | Metadata-hit READ, `l2_req` to `dram_cmd` | <= 5 cycles | 5 | bench and netlist check |
 | Compressed read return, `dram_rdata` to `l2_rdata` | <= 6 cycles | 5 | bench and netlist check |
 | `xbar_in` to `xbar_out` | <= 3 cycles | 3 | bench and netlist check |
@@ -52,8 +52,15 @@ clock report.
 
 ## What is closed and what is open
 
-The block is **not signed off**. Sign-off run 7 passed 27 checks and
-failed one, static IR drop. Its misses are listed in `signoff/pending`.
+Sign-off run 8 on commit 31efd71 gave **SIGNOFF PASS** (28 checks passed,
+the rest not applicable), with setup +5.7 ps at SS, hold +9.6 ps at FF and
+static drop 1.94%; `runs/r08_signoff.rst` has its record and
+`runs/signoff.csv` its figures. The figures in the table below are those of
+run 7 unless run 8 is named. Two of the specification's targets that
+sign-off does not measure are still missed, and are listed below and in
+`signoff/pending`: the clock insertion delay at SS (427.7 ps in run 8) and
+the bus plan. Run 7 had failed only on static IR drop, which the denser
+power straps of run 8 closed.
 
 Closed in run 7: every bench run on the RTL (10 runs), coverage, mutants
 (30 of 30 in the full draw, 18 of 20 in the control draw), gate-level
@@ -64,16 +71,12 @@ electrical limits, parasitics, power, placement, grid, routing, DRC
 (the M6.W.2 and V7.M7.EN.1 markers of run 4 are gone), LVS, the size bound
 and the goals. Placed slack is within the trial netlist's goal, and CI
 (`make ci`) passed from a clean clone of commit 211c1cf in 7 min 44 s, with
-an empty home folder.
+an empty home folder, and again from a clean clone of 31efd71 in 8 min 25 s.
 
 Open:
 
-- Static IR drop: 3.09% on VDD and 3.67% on VSS against 2%, at the north
-  metadata bank's tag macro. The M6 and M7 straps that replaced the direct
-  via stacks from M5 to M8 (to clear the DRC markers) feed the macros' M5
-  straps through far fewer vias than the stacks did. Run 4 read 1.28%.
-- Clock insertion delay at SS: 398.3 ps at the latest register and 367.6 ps
-  mean, against 350 ps. The packer's sixteen row gates are the latest
+- Clock insertion delay at SS: 427.7 ps at the latest register and 396.2 ps
+  mean in run 8 (398.3 and 367.6 ps in run 6), against 350 ps. The packer's sixteen row gates are the latest
   branches, with a root buffer and three more levels behind each gate, and
   every other branch is delayed to meet them. TT and FF are within it.
 - The bus plan check still fails 10 rules: seven runs of up to 132.7 um
