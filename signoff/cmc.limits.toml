@@ -87,3 +87,10 @@ min = 1.0
 [[goal]]
 figure = "bench_read_sectors_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: core 448 x 112 um at 50% starting utilization,
+# 1.08 um margin on each side, die 450.16 x 114.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 51390.0
+max = 51390.6
