@@ -42,6 +42,18 @@ set_register_policy keep
 set_keep_registers
 
 # ---------------------------------------------------------------------------
+# Hierarchy
+# ---------------------------------------------------------------------------
+# SYNTH_KEEP_HIERARCHY=1 keeps every module with its borders, for the unit
+# size table only. Logic is not merged across a border (constants and unread
+# outputs aside), so the count comes out about 2% above the flat netlist's.
+# The layout always takes the flat netlist.
+set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)}]
+if {$keep_hierarchy} {
+    set_keep_hierarchy -all
+}
+
+# ---------------------------------------------------------------------------
 # Design
 # ---------------------------------------------------------------------------
 foreach folder $::env(DESIGN_INCLUDES) {
@@ -62,6 +74,9 @@ synthesize -stages $stages
 file mkdir $reports
 report_results                 > $reports/results.rpt
 report_cell_usage -flat        > $reports/cell_usage.rpt
+if {$keep_hierarchy} {
+    report_cell_usage          > $reports/cell_usage_modules.rpt
+}
 report_checks -path_count 20   > $reports/checks.rpt
 report_wns                     > $reports/wns.rpt
 report_tns                     > $reports/tns.rpt
