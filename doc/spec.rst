@@ -585,28 +585,61 @@ and ``xbar_out`` (288 bits) and three registers, ``stage_west``,
 ============
 
 The core is 448 um by 112 um, about 4:1 with the long side east-west,
-fixed at RTL freeze from the measured area (section 12). Units are placed in
-data-flow order from west to east. The cache macros line the
-north and south edges, and a middle corridor of standard cells carries the
-wide buses. The regions are given in the following table, with x measured
-from the west edge of the core on the first outline of 404 um. On the
-fixed outline every x is scaled by 448 / 404.
+fixed at RTL freeze from the measured area (section 12). It lies 1.08 um
+inside the die, which is 450.16 um by 114.16 um. Its rows fill 447.984 um
+by 111.78 um from the south-west corner (8,296 sites of 0.054 um, 414 rows
+of 0.27 um). Units are placed in data-flow order from west to east. The
+cache macros line the north and south edges, and a middle corridor of
+standard cells carries the wide buses. The regions are given in the
+following table, with x measured from the west edge of the core.
 
-==========  ==================================================================
-x (um)      Contents
-==========  ==================================================================
-0 to 12     L2 port registers, west ``xbar`` station
-12 to 46    write queue macro on the south edge, mask macro on the north
-            edge, request queue and configuration between them
-50 to 104   the two merge data macros back to back on the south edge, merge
-            datapath
-108 to 230  bank 0 macros on the north edge, bank 1 on the south edge, each
-            as three pairs facing a shared pin channel; dispatch between
-230 to 238  mid-block stations of the write path, read return and ``xbar``
-240 to 274  read queue macro on the north edge
-274 to 392  expander, packer, DRAM command arbiter
-392 to 404  DRAM port registers, east ``xbar`` station
-==========  ==================================================================
+==============  ==================================================================
+x (um)          Contents
+==============  ==================================================================
+0 to 13.3       L2 port registers and west ``xbar`` station, which extend east
+                between the write queue and mask macros
+13.3 to 46.5    write queue macro on the south edge, mask macro on the north
+                edge, request queue and configuration between them
+46.5 to 119.8   the two merge data macros back to back on the south edge,
+                merge datapath
+119.8 to 254.9  bank 0 macros on the north edge, bank 1 on the south edge, each
+                as three pairs facing a shared pin channel; dispatch and the
+                mid-block stations of the write path, read return and ``xbar``
+                between them
+254.9 to 299.4  read queue macro on the north edge
+299.4 to 418    expander, packer, DRAM command arbiter
+418 to 448      DRAM port registers, east ``xbar`` station
+==============  ==================================================================
+
+The macros stand as given in the following table, which names each by the
+wrapper instance that holds it. The coordinates are those of the placed
+layout, measured from the south-west corner of the core. Every x lies on
+the 0.054 um site grid, and the pin channel of each bank pair is 11.61 um
+wide. The layout tool puts the macro pins on M4 tracks, which leaves the
+north macros 0.012 um below the top row and the write queue and merge data
+macros 0.024 um above the bottom row.
+
+=======================  ===============  ==================  ==================  ===========
+Macro                    Master           x (um)              y (um)              Orientation
+=======================  ===============  ==================  ==================  ===========
+``u_wq.u_ram``           fakeram7_64x256  13.284 to 46.534    0.024 to 46.824     R0
+``u_merge.u_mask``       fakeram7_256x32  13.284 to 21.644    69.768 to 111.768   R0
+``u_merge.u_data_lo``    fakeram_256x128  68.654 to 85.374    0.024 to 84.024     R0
+``u_merge.u_data_hi``    fakeram_256x128  85.374 to 102.094   0.024 to 84.024     MY
+``u_bank0.u_state0``     fakeram7_128x64  119.772 to 136.492  90.168 to 111.768   MY
+``u_bank0.u_state1``     fakeram7_128x64  148.102 to 164.822  90.168 to 111.768   R0
+``u_bank0.u_tag0``       fakeram7_128x64  164.822 to 181.542  90.168 to 111.768   MY
+``u_bank0.u_tag1``       fakeram7_128x64  193.152 to 209.872  90.168 to 111.768   R0
+``u_bank0.u_state2``     fakeram7_128x64  209.872 to 226.592  90.168 to 111.768   MY
+``u_bank0.u_state3``     fakeram7_128x64  238.202 to 254.922  90.168 to 111.768   R0
+``u_bank1.u_state0``     fakeram7_128x64  119.772 to 136.492  0 to 21.6           R180
+``u_bank1.u_state1``     fakeram7_128x64  148.102 to 164.822  0 to 21.6           MX
+``u_bank1.u_tag0``       fakeram7_128x64  164.822 to 181.542  0 to 21.6           R180
+``u_bank1.u_tag1``       fakeram7_128x64  193.152 to 209.872  0 to 21.6           MX
+``u_bank1.u_state2``     fakeram7_128x64  209.872 to 226.592  0 to 21.6           R180
+``u_bank1.u_state3``     fakeram7_128x64  238.202 to 254.922  0 to 21.6           MX
+``u_rq.u_ram``           fakeram7_64x256  266.112 to 299.362  64.968 to 111.768   MY
+=======================  ===============  ==================  ==================  ===========
 
 Macros keep the orientations R0, MX, MY and R180, because their pins and
 supply stripes are on M4. Over the 84 um merge macros only M6 runs east to
@@ -667,6 +700,9 @@ asynchronous reset, so every reset is synchronous.
 12. Sizes and margins
 =====================
 
+12.1 Timing margins
+-------------------
+
 The setup budget of a cycle is 888 ps less 25 ps of uncertainty, with a 5%
 derate on cells and nets and 10% on the macros, which have a typical view
 only. A macro read takes 218 ps, or 240 ps derated, which leaves about
@@ -676,11 +712,95 @@ budgets are 320 ps at the L2 ports, 400 ps at the DRAM ports and 450 ps on
 register's offset from that mean comes off its budget, so port registers
 stand at their edge.
 
+12.2 Outline
+------------
+
 The core was sized from the first placement of the full RTL. Its cells took
 14,296 um2 with scan flops, and the 17 macros take 10,606 um2. At 50%
 utilization that needs 49,800 um2, which at about 4:1 gives 448 um by
 112 um (50,176 um2). The clock tree's hold buffers and the ECO rounds raise
 utilization to about 54%, within the floorplan check's bound of 55%.
+
+12.3 Standard cells
+-------------------
+
+Synthesis at ``PACK_TILES`` = 2 gives 71,712 standard cells besides the 17
+macros, 21,678 of them registers. Placement adds about 9,800 buffers and
+4,600 inverters in its repair steps, so the placed layout holds about
+86,700 cells without the taps. These counts replace the plan's estimate of
+about 50,000 cells, and the specification's ceiling of 100,000 cells
+stands. They follow from the structures specified in the sections above, as
+the tables below show.
+
+The cells of each unit are given in the following table. It is made by
+``make unit-sizes``, which synthesizes the design once more with every
+module kept and counts the cells below each instance of the top. The
+target fails when this table differs from its result. Registers are flops,
+and the logic includes the 41 clock gates.
+
+.. Generated by make unit-sizes (scripts/unit_sizes.py) at PACK_TILES = 2.
+
+=================================  =========  =========  =========  ======
+Unit                               Registers      Logic      Total   Share
+=================================  =========  =========  =========  ======
+``cmc_l2_port``                        1,264      1,747      3,011    4.1%
+``cmc_cfg``                              304        643        947    1.3%
+``cmc_dispatch``                       3,739     12,495     16,234   22.2%
+``cmc_meta_bank`` (bank 0)               833      3,846      4,679    6.4%
+``cmc_meta_bank`` (bank 1)               833      3,851      4,684    6.4%
+``cmc_wq``                             1,760      2,521      4,281    5.9%
+``cmc_station`` (write path)             680      1,028      1,708    2.3%
+``cmc_merge``                          2,624      8,252     10,876   14.9%
+``cmc_packer``                         5,141      8,225     13,366   18.3%
+``cmc_rq``                             1,569      2,210      3,779    5.2%
+``cmc_expander``                         345      1,776      2,121    2.9%
+``cmc_station`` (read return)            267        269        536    0.7%
+``cmc_dram_port``                      1,441      3,623      5,064    6.9%
+``cmc_xbar_pipe``                        864        864      1,728    2.4%
+``cmc`` (reset fan-out)                   14         50         64    0.1%
+Sum of the units                      21,678     51,400     73,078  100.0%
+Flat synthesis                        21,678     50,034     71,712
+=================================  =========  =========  =========  ======
+
+Logic is not merged across a kept module border, so the units add up to
+73,078 cells, 1,366 (1.9%) more than the flat synthesis. Most of the
+difference is inverters (1,429 more INVx1), which the flat synthesis folds
+into the logic of the neighbouring unit. Both netlists hold the same
+registers in every unit.
+
+Registers are 30% of the cells. Their largest groups are given in the
+following table.
+
+==================  ========================================  =====  ==============================
+Unit                Registers                                 Flops  Structure
+==================  ========================================  =====  ==============================
+``cmc_packer``      tile buffer rows                          4,096  2 tiles of 8 rows of 256 bits
+``cmc_dispatch``    read descriptor queue                     1,703  131 entries of 13 bits
+``cmc_wq``          flop stage and output FIFO                1,536  6 beats of 256 bits
+``cmc_rq``          flop stage and output FIFO                1,536  6 beats of 256 bits
+``cmc_dispatch``    tile addresses of the hazard table        1,280  32 entries of 40 bits
+``cmc_merge``       buffer of old sectors                     1,280  5 sectors of 256 bits
+``cmc_xbar_pipe``   three stations                              864  3 of 288 bits
+``cmc_station``     write path station                          678  main and skid, 339 bits each
+``cmc_l2_port``     request queue                               640  8 entries of 80 bits
+``cmc_dram_port``   read-return tag FIFO                        524  131 tags of 4 bits
+``cmc_dram_port``   write data skid station                     512  main and skid, 256 bits each
+``cmc_l2_port``     ``l2_wdata`` and ``l2_rdata`` registers     512  2 of 256 bits
+``cmc_meta_bank``   pseudo-LRU of each bank                     384  128 sets of 3 bits
+``cmc_station``     read return station                         266  266 bits
+``cmc_dram_port``   ``dram_rdata`` register                     256  256 bits
+``cmc_merge``       row flags                                   256  32 slots of 8 rows
+``cmc_cfg``         clear values                                256  8 of 32 bits
+==================  ========================================  =====  ==============================
+
+The stations and port registers of the wide buses take 3,088 flops, and
+the queues, buffers and tables that the specification sizes take most of
+the rest. Logic is the other 70% of the cells, and much of it stands next
+to a register. 13,251 INVx1 are fed by a register output, because the flop
+has only an inverted output and every register keeps the polarity of the
+RTL. 9,795 AO32x1 drive a register input and select its next value. The
+dispatch, the merge and the packer hold 28,972 of the 51,400 logic cells
+in the unit table.
 
 ``PACK_TILES`` is 2. At 1 the packer cannot fill a tile while it emits the
 last, and full-tile writes fall below one sector a cycle, which the

@@ -1,12 +1,12 @@
 # ===========================================================================
-# sizing.mk : cell counts and write throughput against PACK_TILES
+# sizing.mk : cell counts, write throughput and unit sizes
 # ===========================================================================
 
 SIZING_VALUES := 1 2 3
 SIZING_DIR    := build/sizing
 BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-.PHONY: sizing sizing-place sizing-bench
+.PHONY: sizing sizing-place sizing-bench unit-sizes
 
 sizing: sizing-place sizing-bench
 
@@ -34,3 +34,26 @@ sizing-bench:
 	    || { echo "PACK_TILES $$tiles: the workload run gave no figure"; tail -20 $(SIZING_DIR)/workload_$$tiles.log; exit 1; }; \
 	  echo "PACK_TILES $$tiles: $$(grep '^FIGURE' $(SIZING_DIR)/workload_$$tiles.log | grep sectors | tr '\n' ' ')"; \
 	done | tee $(SIZING_DIR)/workload.txt
+
+# ---------------------------------------------------------------------------
+# Unit sizes
+# ---------------------------------------------------------------------------
+UNIT_SIZES_DIR     := build/unit_sizes
+UNIT_SIZES_THREADS := 4
+UNIT_SIZES_SPEC    := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["spec"])')
+
+# The design is synthesized twice in folders of its own, flat as for the
+# layout and with every module kept, one run after the other. The table is
+# compared with the one in the specification, so a stale table fails.
+unit-sizes:
+	@mkdir -p $(UNIT_SIZES_DIR)
+	@$(MAKE) --no-print-directory BUILD_DIR=$(UNIT_SIZES_DIR)/flat THREADS=$(UNIT_SIZES_THREADS) \
+	  synth > $(UNIT_SIZES_DIR)/flat.log 2>&1 \
+	  || { tail -20 $(UNIT_SIZES_DIR)/flat.log; exit 1; }
+	@SYNTH_KEEP_HIERARCHY=1 $(MAKE) --no-print-directory BUILD_DIR=$(UNIT_SIZES_DIR)/hierarchy THREADS=$(UNIT_SIZES_THREADS) \
+	  synth > $(UNIT_SIZES_DIR)/hierarchy.log 2>&1 \
+	  || { tail -20 $(UNIT_SIZES_DIR)/hierarchy.log; exit 1; }
+	python3 scripts/unit_sizes.py --tiles $(PACK_TILES) \
+	  --hierarchy $(UNIT_SIZES_DIR)/hierarchy/synth/cmc.v --flat $(UNIT_SIZES_DIR)/flat/synth/cmc.v \
+	  --table $(UNIT_SIZES_DIR)/unit_sizes.rst --details $(UNIT_SIZES_DIR)/unit_sizes.txt \
+	  --compare $(UNIT_SIZES_SPEC)
