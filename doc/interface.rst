@@ -406,7 +406,21 @@ metadata-hit READ, ``l2_req`` to           5 cycles      5
 compressed read return, ``dram_rdata`` to  6 cycles      5
 first expanded sector at ``l2_rdata``      at most
 ``xbar_in`` to ``xbar_out``                3 cycles      3 exactly
+metadata-hit write, last ``l2_wdata``      8 cycles      8 exactly
+beat to first ``dram_cmd``
+metadata-hit write, each ``l2_wdata``      4 cycles      4 exactly
+beat to its ``l2_wdata_credit`` pulse
+metadata-hit write, ``l2_req`` to its      5 cycles      5 exactly
+``l2_req_credit`` pulse
 =========================================  ============  =================
+
+The write rows hold for a WRITE or WRITE_TILE that needs no
+read-modify-write (section 5.3), whose data beats are sent one a cycle, the
+first at least 3 cycles after the request. Beats sent earlier wait for the
+request. With the first beat in the request's cycle, the first command comes
+11 cycles after the last beat and each credit 7 cycles after its beat, and
+both come one cycle sooner for each cycle that the first beat is later, up
+to the third.
 
 At metadata hits, with the DRAM ports always ready, read credits always
 available and a DRAM round trip of up to 128 cycles, full-tile writes are

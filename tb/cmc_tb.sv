@@ -227,6 +227,58 @@ module cmc_tb;
     model.check_commands($sformatf("READ of state %0d rows %b", model.state_of(tile), rows), mark);
   endtask
 
+  // A write at a metadata hit on an idle block, its beats one a cycle from
+  // lag cycles after the request. Its first DRAM command and the credit of
+  // each beat are timed from the beats.
+  task automatic write_timing(string label, bit [4:0] op, bit [39:0] tile, bit [7:0] rows, bit [31:0] bytes, tile_t data,
+                              int lag, int want_command, int want_write_credit);
+    int mark = model.command_log.size();
+    int first_beat = model.wdata_cycles.size();
+    int first_write_credit = model.write_credit_cycles.size();
+    int first_request_credit = model.request_credit_cycles.size();
+    int id, slot, beats, command, request_credit;
+    int row = 0;
+
+    label = $sformatf("%s, data %0d cycles after the request", label, lag);
+    model.beat_lag = lag;
+    if (op == OP_WRITE) begin
+      while (!rows[row]) row++;
+      id = model.push_write(tile, row, bytes, data[256*row +: 256]);
+    end else begin
+      id = model.push_write_tile(tile, rows, data);
+    end
+    model.beat_lag = -1;
+    wait_quiet(label);
+
+    beats = model.wdata_cycles.size() - first_beat;
+    slot = model.command_for(mark, tile);
+    if (slot < 0 || beats == 0 || model.write_credit_cycles.size() - first_write_credit != beats
+        || model.request_credit_cycles.size() - first_request_credit != 1) begin
+      model.fail($sformatf("%s: %0d DRAM commands, %0d write-data credits for %0d beats, %0d request credits", label,
+                           model.command_log.size() - mark, model.write_credit_cycles.size() - first_write_credit, beats,
+                           model.request_credit_cycles.size() - first_request_credit));
+      return;
+    end
+    model.require(model.wdata_cycles[first_beat] == model.sent_cycle[id] + lag
+                  && model.wdata_cycles[$] == model.wdata_cycles[first_beat] + beats - 1,
+                  $sformatf("%s: beats sent in cycles %0d to %0d, the request in %0d", label,
+                            model.wdata_cycles[first_beat], model.wdata_cycles[$], model.sent_cycle[id]));
+
+    command = model.command_valid[slot] - model.wdata_cycles[$];
+    request_credit = model.request_credit_cycles[$] - model.sent_cycle[id];
+    $display("latency: %s, last l2_wdata to dram_cmd %0d cycles, l2_wdata to l2_wdata_credit %0d, l2_req to l2_req_credit %0d",
+             label, command, model.write_credit_cycles[$] - model.wdata_cycles[$], request_credit);
+    if (command != want_command)
+      model.fail($sformatf("%s: first DRAM command %0d cycles after the last beat, not %0d", label, command, want_command));
+    for (int i = 0; i < beats; i++) begin
+      int credit = model.write_credit_cycles[first_write_credit + i] - model.wdata_cycles[first_beat + i];
+      if (credit != want_write_credit)
+        model.fail($sformatf("%s: write-data credit of beat %0d %0d cycles after it, not %0d",
+                             label, i, credit, want_write_credit));
+    end
+    if (request_credit != 5) model.fail($sformatf("%s: request credit %0d cycles after the request, not 5", label, request_credit));
+  endtask
+
   task automatic run_latency();
     bit [39:0] tiles [8];
     int mark, id, slot, first;
@@ -304,6 +356,19 @@ module cmc_tb;
         if (cycles > 6) model.fail($sformatf("compressed read return took %0d cycles, more than 6", cycles));
       end
     end
+
+    // writes at hits, data with the request and 5 cycles after it
+    for (int lag = 0; lag <= 5; lag += 5) begin
+      int command = (lag == 0) ? 11 : 8;
+      int credit = (lag == 0) ? 7 : 4;
+      write_timing("full-sector WRITE", OP_WRITE, tiles[4], 8'h04, '1, model.make_tile(KIND_RAW, 0), lag, command, credit);
+      write_timing("masked WRITE", OP_WRITE, tiles[4], 8'h01, 32'h00FF_F00F, model.make_tile(KIND_RAW, 0), lag, command, credit);
+      write_timing("partial WRITE_TILE", OP_WRITE_TILE, tiles[4], 8'h81, '1, model.make_tile(KIND_RAW, 0), lag, command, credit);
+      write_timing("uncompressed WRITE_TILE", OP_WRITE_TILE, tiles[5], 8'hFF, '1, model.make_tile(KIND_RAW, 0), lag, command,
+                   credit);
+      write_timing("D2 WRITE_TILE", OP_WRITE_TILE, tiles[6], 8'hFF, '1, model.make_tile(KIND_D2, 0), lag, command, credit);
+    end
+
     flush_and_check("latency");
     $display("FIGURE cycles %0d", model.cycle);
   endtask

@@ -99,6 +99,8 @@ package cmc_tb_model;
     int        random_holds;
     int        rdata_cycles [$];
     int        wdata_cycles [$];
+    int        request_credit_cycles [$];
+    int        write_credit_cycles [$];
 
     // DRAM model
     sector_t   dram_mem [bit [42:0]];
@@ -732,6 +734,7 @@ package cmc_tb_model;
       if (l2_req_credit === 1'b1) begin
         request_credits++;
         credits_returned++;
+        request_credit_cycles.push_back(cycle);
         if (credits_returned > REQUEST_CREDITS && uncredited.size() > 0) void'(uncredited.pop_front());
         if (trace) $display("cycle %0d: request credit %0d", cycle, credits_returned);
         if (!request_credit_seen) first_credit_cycle = cycle;
@@ -740,6 +743,7 @@ package cmc_tb_model;
       end
       if (l2_wdata_credit === 1'b1) begin
         write_credits++;
+        write_credit_cycles.push_back(cycle);
         if (write_credits > WRITE_CREDITS) fail($sformatf("write-data credits overrun: the L2 holds %0d", write_credits));
       end
     endfunction
