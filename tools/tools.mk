@@ -53,23 +53,26 @@ ROUTE_GATE = tools/route_gate.sh
 # Layer range of the clock trunk, which only the router's own command sets.
 export TRUNK_LAYERS_TCL = $(PROJECT_DIR)/tools/trunk_layers.tcl
 
+# Layer ranges of the bus plan's nets, by the router's own command.
+export BUS_LAYERS_TCL = $(PROJECT_DIR)/tools/bus_layers.tcl
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
 # eqcheck refuses paths through symbolic links, and build/ may be one.
-EQUIV_DIR = $(shell mkdir -p $(BUILD_DIR)/eqcheck && realpath $(BUILD_DIR)/eqcheck)
+EQUIV_DIR = $(shell mkdir -p $(BUILD_DIR)/equivalence && realpath $(BUILD_DIR)/equivalence)
 
 EQUIV_ENV = DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(DESIGN_FILES)" DESIGN_INCLUDES="$(DESIGN_INCLUDES)" PACK_TILES=$(PACK_TILES) \
 	EQUIV_LIB_FILES="$(SYNTH_LIB_FILES) $(MACRO_LIB_FILES)" SYNTH_EXE=$(SYNTH_EXE) \
 	EQUIV_EXE=$(EQUIV_EXE) THREADS=$(THREADS)
 
-.PHONY: eqcheck eqcheck-synth eqcheck-place
-eqcheck: eqcheck-synth eqcheck-place
+.PHONY: equivalence equivalence-synth equivalence-place
+equivalence: equivalence-synth equivalence-place
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	$(EQUIV_ENV) tools/eqcheck.sh $(EQUIV_DIR)/synth $(SYNTH_NETLIST) $(SYNTH_STAGES)
 
-eqcheck-place: $(PLACED_DEF)
+equivalence-place: $(PLACED_DEF)
 	@mkdir -p $(EQUIV_DIR)
 	STAGE_ODB=$(LAYOUT_RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/cmc_placed.v \
 	  $(PNR_RUN) tools/eqcheck_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
