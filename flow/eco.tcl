@@ -82,6 +82,7 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+source $::env(PROJECT_DIR)/flow/bus_layers.tcl
 global_route -start_incremental
 
 # Clock plan: delay buffers added at or taken from each branch input.
@@ -139,6 +140,8 @@ set ::env(SLEW_MARGIN)        $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN)         $::env(ECO_CAP_MARGIN)
 repair_design_helper
 repair_timing_helper
+source $::env(PROJECT_DIR)/flow/bus_repeaters.tcl
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
 
 # Cells that the repair left alone are held in place while the new and
 # resized ones are legalized around them.

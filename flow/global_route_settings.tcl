@@ -1,5 +1,5 @@
 # ===========================================================================
-# global_route_settings.tcl : cell choices and trunk layers for routing
+# global_route_settings.tcl : cell choices and net layers for routing
 # ===========================================================================
 
 source $::env(PROJECT_DIR)/flow/repair_settings.tcl
@@ -8,3 +8,5 @@ source $::env(PROJECT_DIR)/flow/repair_settings.tcl
 if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
     source $::env(TRUNK_LAYERS_TCL)
 }
+
+source $::env(PROJECT_DIR)/flow/bus_layers.tcl
