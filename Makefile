@@ -99,6 +99,8 @@ define time_stage
 	@echo "$(1) $$(( $$(date +%s) - $$(cat $(STAMP_DIR)/$(1).start) )) s" >> $(STAGE_TIMES)
 endef
 
+BUS_LAYER_INPUTS = doc/bus_plan.rst scripts/bus_plan_nets.tcl flow/bus_layers.tcl tools/bus_layers.tcl \
+                   flow/bus_repeaters.tcl
 SYNTH_INPUTS     = $(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl flow/macro_place.tcl \
                    flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/repair_settings.tcl
@@ -107,10 +109,11 @@ PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sum flow/config.mk flow/scan_stitch.tc
 CTS_INPUTS       = $(STAMP_DIR)/place.sum flow/clock.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
                    flow/repair_settings.tcl tools/trunk_layers.tcl $(FUNC_SDC)
 GROUTE_INPUTS    = $(STAMP_DIR)/cts.sum flow/route.mk flow/global_route_settings.tcl flow/repair_settings.tcl \
-                   tools/trunk_layers.tcl
+                   tools/trunk_layers.tcl $(BUS_LAYER_INPUTS) flow/global_route_repeaters.tcl
 ROUTE_INPUTS     = $(STAMP_DIR)/groute.sum flow/route.mk tools/route_gate.sh
 FINISH_INPUTS    = $(STAMP_DIR)/route.sum flow/route.mk flow/final_settings.tcl
-ECO_INPUTS       = $(STAMP_DIR)/finish.sum $(CLOCK_PLAN) flow/eco.mk flow/eco.tcl flow/clock_branches.tcl flow/repair_settings.tcl
+ECO_INPUTS       = $(STAMP_DIR)/finish.sum $(CLOCK_PLAN) flow/eco.mk flow/eco.tcl flow/clock_branches.tcl flow/repair_settings.tcl \
+                   $(BUS_LAYER_INPUTS)
 TOUCHUP_INPUTS   = $(STAMP_DIR)/eco.sum $(TOUCHUP_PLAN) $(HOLD_LIST)
 
 .PHONY: FORCE
@@ -126,7 +129,7 @@ $(STAMP_DIR)/place.sum: $(FLOORPLAN_DEF) FORCE
 	$(call write_stamp,$(PLACE_INPUTS),)
 
 $(STAMP_DIR)/cts.sum: $(PLACED_DEF) FORCE
-	$(call write_stamp,$(CTS_INPUTS),)
+	$(call write_stamp,$(CTS_INPUTS),CLOCK_VT=$(CLOCK_VT) CLOCK_GATE_CLUSTER=$(CLOCK_GATE_CLUSTER))
 
 $(STAMP_DIR)/groute.sum: $(CTS_DEF) FORCE
 	$(call write_stamp,$(GROUTE_INPUTS),)
@@ -285,7 +288,8 @@ $(PLACED_PNG): $(PLACED_DEF)
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-.PHONY: check-floorplan check-floorplan-final check-floorplan-fault clock-report clock-report-cts clock-report-fault early
+.PHONY: check-floorplan check-floorplan-final check-floorplan-fault clock-report clock-report-cts clock-report-fault \
+        clock-stages early
 
 CHECK_FLOORPLAN = LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.mk LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
 	openroad -exit -no_init flow/check_floorplan.tcl
@@ -332,6 +336,24 @@ clock-report: $(FINAL_DEF)
 
 clock-report-cts: $(CTS_DEF)
 	$(call clock_report_all,$(CTS_DEF),estimate,cts)
+
+# Stage tables of the latest, the median and the latest gated registers at
+# the slow corner, on the parasitics that the clock report extracted, and the
+# ten worst setup endpoints on the same parasitics.
+STAGE_GATES = u_packer.g_row\[0\].u_gate.u_cell u_station_write.g_skid.u_main_gate.u_cell
+
+clock-stages: $(FINAL_DEF)
+	@test -s $(CLOCK_DIR)/final_slow_ports.spef || { echo "no extracted parasitics, run make clock-report first"; exit 1; }
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" CLOCK_LIB_FILES="$(call corner_libs,SS)" \
+	CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(CLOCK_DIR)/final_slow_ports.spef CLOCK_STAGES=$(CLOCK_DIR)/final_slow_stages.txt \
+	CLOCK_GATES='$(STAGE_GATES)' openroad -exit -no_init flow/clock_stages.tcl > $(CLOCK_DIR)/final_slow_stages.log 2>&1 \
+	  || { tail -5 $(CLOCK_DIR)/final_slow_stages.log; exit 1; }
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" TIMING_LIB_FILES="$(call corner_libs,SS)" \
+	TIMING_SDC=$(FUNC_SDC) TIMING_SPEF=$(CLOCK_DIR)/final_slow_ports.spef TIMING_REPORT=$(CLOCK_DIR)/final_slow_worst.txt \
+	openroad -exit -no_init flow/worst_endpoints.tcl > $(CLOCK_DIR)/final_slow_worst.log 2>&1 \
+	  || { tail -5 $(CLOCK_DIR)/final_slow_worst.log; exit 1; }
+	@sed -n '/^latest\|^median\|^gate\|^  stage/p' $(CLOCK_DIR)/final_slow_stages.txt
+	@sed -n '/^Endpoint/,/^$$/p' $(CLOCK_DIR)/final_slow_worst.txt
 
 # A skew limit of 1 ps, below any tree's, must fail the report.
 clock-report-fault: $(CTS_DEF)
@@ -403,4 +425,4 @@ bench:
 
 # Every landing: the bench, the flow through placement with its checks, the
 # equivalence of the placed netlist and the early sign-off of the placement.
-ci: test-model bench place check-floorplan check-floorplan-fault eqcheck early
+ci: test-model bench place check-floorplan check-floorplan-fault equivalence early

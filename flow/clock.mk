@@ -8,7 +8,14 @@
 # The trunk is built by its own script, and the tree builder adds the leaves
 # under its taps and under the clock gates.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_trunk.tcl
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Every cell of the clock path takes one Vt, so that branches track across
+# corners.
+CLOCK_VT                     ?= SL
+export CLOCK_ROOT_CELL        = BUFx24_ASAP7_75t_$(CLOCK_VT)
+export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_$(CLOCK_VT)
+export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_$(CLOCK_VT)
+export CTS_BUF_LIST           = $(foreach size,4 6f 8 12f,BUFx$(size)_ASAP7_75t_$(CLOCK_VT))
 export CLOCK_MAX_SLEW         = 50
 export CLOCK_MAX_SKEW         = 30
 
@@ -16,7 +23,18 @@ export CLOCK_MAX_SKEW         = 30
 # Branch balance
 # ---------------------------------------------------------------------------
 export CLOCK_BRANCH_TOLERANCE = 10
-export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_$(CLOCK_VT)
+export CLOCK_SRAM_BUFFER      = BUFx12f_ASAP7_75t_$(CLOCK_VT)
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# A gate with more registers than the cluster size is cloned, one clone at
+# each cluster of its registers; 0 clones none. A gate tap drives up to the
+# tap load of gates.
+CLOCK_GATE_CLUSTER           ?= 32
+export CLOCK_GATE_CLUSTER
+export CLOCK_GATE_TAP_LOAD   ?= 8
 
 # ---------------------------------------------------------------------------
 # Repair

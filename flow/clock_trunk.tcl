@@ -8,6 +8,10 @@
 
 source $::env(PROJECT_DIR)/flow/repair_settings.tcl
 
+# Repair bars SLVT buffers, which the clock path may use.
+unset_dont_use [get_lib_cells [concat $::env(CTS_BUF_LIST) $::env(CLOCK_ROOT_CELL) \
+    $::env(CLOCK_TRUNK_CELL) $::env(CLOCK_DELAY_BUFFER)]]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -83,6 +87,17 @@ proc free_spot {x y} {
     return $best
 }
 
+# Trunk buffers stand where they are put, on a row and site of their own.
+# Left movable, legalization after the tree moved the root 29 um from the
+# free pin channel beside the clock pin, into which placement had put repair
+# buffers.
+set ::rows {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x_origin y_origin
+    lappend ::rows [list $y_origin [$row getOrient] $x_origin [[$row getSite] getWidth]]
+}
+set ::trunk_boxes {}
+
 proc add_buffer {name master_name x y input_net} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -102,11 +117,100 @@ proc add_buffer {name master_name x y input_net} {
             $iterm connect $output_net
         }
     }
-    set x_dbu [expr {round(($x - double([$master getWidth]) / $dbu / 2) * $dbu)}]
-    $inst setLocation $x_dbu [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
+
+    # On the nearest row and site clear of the trunk buffers placed before
+    set row [lindex [lsort -real -index 0 [lmap entry $::rows {
+        list [expr {abs([lindex $entry 0] - round($y * $dbu))}] {*}$entry}]] 0]
+    lassign $row -> row_y orient x_origin site_width
+    set width [$master getWidth]
+    set x_dbu [expr {$x_origin + round((round($x * $dbu) - $width / 2 - $x_origin) / double($site_width)) * $site_width}]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach box $::trunk_boxes {
+            lassign $box box_y box_x0 box_x1
+            if {$box_y == $row_y && $x_dbu < $box_x1 && $x_dbu + $width > $box_x0} {
+                set x_dbu $box_x1
+                set moved 1
+            }
+        }
+    }
+    lappend ::trunk_boxes [list $row_y $x_dbu [expr {$x_dbu + $width}]]
+    $inst setOrient $orient
+    $inst setLocation $x_dbu $row_y
+    $inst setPlacementStatus FIRM
     return $output_net
 }
+
+# ---------------------------------------------------------------------------
+# Clock gate clones
+# ---------------------------------------------------------------------------
+# Behind one gate of a packer row, 256 registers took a root buffer and three
+# levels, which made the gated branches the latest of the tree. Each gate with
+# more registers than the cluster size gets a clone for every further cluster,
+# found by halving its registers along the longer side, and every gate moves to
+# the middle of its own cluster below.
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+           [split_loads [lrange $sorted $half end] $limit]
+}
+
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+    utl::error FLW 956 "no cell $::env(CLOCK_GATE_CELL) for the clock gates"
+}
+set cluster $::env(CLOCK_GATE_CLUSTER)
+set clones 0
+foreach iterm [$clock_net getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    $gate swapMaster $gate_master
+    if {$cluster <= 0} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach load [$gated getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        lappend loads [list $load $x $y]
+    }
+    set groups [split_loads $loads $cluster]
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        set name "[$gate getName]_clone_$index"
+        set clone [odb::dbInst_create $block $gate_master $name]
+        set clone_net [odb::dbNet_create $block ${name}_net]
+        $clone_net setSigType CLOCK
+        foreach pin [$gate getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || ![$pin isInputSignal]} continue
+            [$clone findITerm [[$pin getMTerm] getName]] connect $net
+        }
+        [$clone findITerm GCLK] connect $clone_net
+        foreach load [lindex $groups $index] {
+            set load_iterm [lindex $load 0]
+            $load_iterm disconnect
+            $load_iterm connect $clone_net
+        }
+        $clone setLocation {*}[$gate getLocation]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+utl::info FLW 957 "$clones clock gate clones of $::env(CLOCK_GATE_CELL) for clusters of $cluster registers"
 
 # ---------------------------------------------------------------------------
 # Clock sinks
@@ -114,8 +218,6 @@ proc add_buffer {name master_name x y input_net} {
 # The SRAMs' clock pins leave the net here and join the register tree once it
 # is built. Left on, the tree builder gives them a tree of their own that
 # arrives well ahead of the registers.
-set clock_port [$block findBTerm clk]
-set clock_net  [$clock_port getNet]
 set registers {}
 set gates {}
 set ::sram_clock_pins {}
@@ -141,7 +243,7 @@ set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 # roots go to the nearest free place, beside the bank if that is nearer
 # than below it. Below it the clk wire took 100 um and 32 fF.
 lassign [free_spot $pin_x [expr {$::core_y1 - 1.0}]] root_x root_y
-set root_net [add_buffer clock_root BUFx24_ASAP7_75t_L $root_x $root_y $clock_net]
+set root_net [add_buffer clock_root $::env(CLOCK_ROOT_CELL) $root_x $root_y $clock_net]
 foreach iterm [concat $registers $gates] {
     $iterm disconnect
 }
@@ -159,7 +261,7 @@ set trunk_nets  [list [$root_net getName]]
 set halves {}
 foreach side {west east} index {0 1} {
     set x [expr {$core_x0 + (2 * $index + 1) * $core_width / 4}]
-    set net [add_buffer clock_trunk_$side BUFx16f_ASAP7_75t_L $x [free_height $x $corridor_y] $root_net]
+    set net [add_buffer clock_trunk_$side $::env(CLOCK_TRUNK_CELL) $x [free_height $x $corridor_y] $root_net]
     lappend trunk_nets [$net getName]
     lappend halves $net
 }
@@ -167,7 +269,7 @@ set taps {}
 for {set index 0} {$index < $tap_count} {incr index} {
     set x [expr {$core_x0 + (2 * $index + 1) * $core_width / (2 * $tap_count)}]
     set half [lindex $halves [expr {2 * $index / $tap_count}]]
-    lappend taps [add_buffer clock_tap_$index BUFx16f_ASAP7_75t_L $x [free_height $x $corridor_y] $half]
+    lappend taps [add_buffer clock_tap_$index $::env(CLOCK_TRUNK_CELL) $x [free_height $x $corridor_y] $half]
 }
 
 # Each register goes to the tap of its slice.
@@ -187,9 +289,9 @@ utl::info FLW 953 "clock taps carry [join $tap_loads {, }] registers"
 # ---------------------------------------------------------------------------
 # The tree builder balances each listed net alone, so a gate hung on a tap
 # would start its own tree a whole tap tree late. The gates instead take the
-# clock from two gate roots beside the root, one for each half. A gate root
-# drives the gate taps of its half, each at the middle of up to six gates of
-# one slice, and the gates hang on their tap. Driven straight from the roots
+# clock from two gate roots beside the root, one for each half, through a
+# slice buffer and a gate tap at the middle of up to eight gates of one
+# slice. Driven straight from the roots
 # through a feed buffer each, the far gates of each half saw over 320 ps of
 # slew, and one tap for all 17 gates of a slice took 80 ps. Every gate first
 # moves to the middle of its registers, so that its tree starts where its
@@ -197,11 +299,7 @@ utl::info FLW 953 "clock taps carry [join $tap_loads {, }] registers"
 set gate_nets {}
 foreach side {west east} offset {-2.0 2.0} {
     lassign [free_spot [expr {$root_x + $offset}] $root_y] x y
-    lappend gate_nets [add_buffer clock_gate_$side BUFx16f_ASAP7_75t_L $x $y $clock_net]
-}
-
-proc by_x {a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    lappend gate_nets [add_buffer clock_gate_$side $::env(CLOCK_TRUNK_CELL) $x $y $clock_net]
 }
 
 set slice_gates [lrepeat $tap_count {}]
@@ -228,30 +326,51 @@ foreach iterm $gates {
     lset slice_gates $slice [concat [lindex $slice_gates $slice] [list $iterm]]
 }
 
-set gate_tap_load 6
+# A gate root drives one slice buffer in each slice of its half, as the
+# trunk drives its taps. Hung straight on a gate root, the 40 gate taps of
+# the clones made one net of 250 um and 280 ps.
+set gate_tap_load $::env(CLOCK_GATE_TAP_LOAD)
 for {set slice 0} {$slice < $tap_count} {incr slice} {
-    set members [lsort -command by_x [lindex $slice_gates $slice]]
-    set groups [expr {([llength $members] + $gate_tap_load - 1) / $gate_tap_load}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set first [expr {$group * [llength $members] / $groups}]
-        set last  [expr {($group + 1) * [llength $members] / $groups - 1}]
-        set tap_gates [lrange $members $first $last]
+    set members {}
+    foreach iterm [lindex $slice_gates $slice] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend members [list $iterm $x $y]
+    }
+    if {![llength $members]} continue
+
+    set groups [split_loads $members $gate_tap_load]
+    set centres {}
+    foreach group $groups {
         set sum_x 0.0
         set sum_y 0.0
-        foreach iterm $tap_gates {
-            lassign [[$iterm getInst] getLocation] x y
-            set sum_x [expr {$sum_x + double($x) / $dbu}]
-            set sum_y [expr {$sum_y + double($y) / $dbu}]
+        foreach member $group {
+            set sum_x [expr {$sum_x + double([lindex $member 1]) / $dbu}]
+            set sum_y [expr {$sum_y + double([lindex $member 2]) / $dbu}]
         }
-        set x [expr {$sum_x / [llength $tap_gates]}]
-        set y [free_height $x [expr {$sum_y / [llength $tap_gates]}]]
-        set root [lindex $gate_nets [expr {2 * $slice / $tap_count}]]
-        set tap_net [add_buffer clock_gate_tap_${slice}_$group BUFx16f_ASAP7_75t_L $x $y $root]
-        foreach iterm $tap_gates {
-            $iterm connect $tap_net
-        }
-        utl::info FLW 955 "gate tap ${slice}_$group drives [llength $tap_gates] clock gates"
+        lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach centre $centres {
+        set sum_x [expr {$sum_x + [lindex $centre 0]}]
+        set sum_y [expr {$sum_y + [lindex $centre 1]}]
+    }
+    set x [expr {$sum_x / [llength $centres]}]
+    set root [lindex $gate_nets [expr {2 * $slice / $tap_count}]]
+    set slice_net [add_buffer clock_gate_slice_$slice $::env(CLOCK_TRUNK_CELL) $x \
+        [free_height $x [expr {$sum_y / [llength $centres]}]] $root]
+    lappend trunk_nets [$slice_net getName]
+
+    set index 0
+    foreach group $groups centre $centres {
+        lassign $centre x y
+        set tap_net [add_buffer clock_gate_tap_${slice}_$index $::env(CLOCK_TRUNK_CELL) $x [free_height $x $y] $slice_net]
+        foreach member $group {
+            [lindex $member 0] connect $tap_net
+        }
+        incr index
+    }
+    utl::info FLW 955 "gate slice $slice drives [llength $groups] gate taps of [llength $members] clock gates"
 }
 foreach net $gate_nets {
     lappend trunk_nets [$net getName]

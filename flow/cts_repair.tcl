@@ -19,7 +19,8 @@ source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 # ---------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own beside its clock pin, driven by the net
 # that feeds the nearest ungated leaf buffer, so it is clocked with the
-# registers around it.
+# registers around it. A copy of the leaf buffer left the SRAM pin 30 ps
+# behind the registers, so the buffer is a stronger one.
 proc behind_gate {inst} {
     set seen 0
     while {$inst ne "NULL" && $seen < 32} {
@@ -89,7 +90,7 @@ foreach inst [$block getInsts] {
     }
 
     set name "[$inst getName]_clock"
-    set master [$nearest getMaster]
+    set master [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)]
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
