@@ -657,20 +657,30 @@ leaves M6 pads wider than the 640 nm that M6 allows.
 
 The station and port registers of the wide buses are fenced into the
 windows of the bus plan before placement, and placement and the clock tree
-step buffer every net longer than 80 um.
+step buffer every net longer than 80 um. After the repairs of global
+routing and of each ECO round, a bus net whose run from its driver to its
+farthest load passes 90 um gets a repeater, and the bus nets that span more
+than 25 um are held to M4 to M7, as the bus plan requires.
 
 10. Clocking
 ============
 
-``clk`` enters at the middle of the north edge. The root buffer stands
-beside the north metadata bank, the nearest free place to the pin, and
-drives a trunk west and east along the corridor to eight taps, one for each
-eighth of the core's width. The clock gates take the clock from two gate
-roots beside the root, one for each half, through gate taps that each serve
-up to six gates of one eighth. The clock tree builder builds the leaves
-beneath the taps and the gates, and delay buffers ahead of the early
-branches balance them on the extracted layout. The macros' clock pins are
-balanced with the flops. Insertion delay must stay within 350 ps and skew within 80 ps at every
+``clk`` enters at the middle of the north edge on M7. The root buffer
+stands in the pin channel of the north bank next to the pin and drives a
+trunk west and east along the corridor to eight taps, one for each eighth
+of the core's width. Every clock gate with more than 32 registers is cloned,
+one clone for each cluster of 32 registers, placed at the cluster, so that
+at most one buffer level stands behind a gate. The gates take the clock
+from two gate roots beside the root, one for each half, through a slice
+buffer in each eighth and gate taps that each serve up to eight gates. The
+clock tree builder builds the leaves beneath the taps and the gates, and
+delay buffers ahead of the early branches balance them on the extracted
+layout. The macros' clock pins hang on the register tree, each through a
+buffer of its own. The root, trunk, taps and gate roots are fixed on their
+rows where they are placed, and every cell of the clock path is SLVT, so
+that the branches track across corners.
+
+Insertion delay must stay within 350 ps and skew within 80 ps at every
 corner, macros included, because the neighbouring partitions are built to
 the same insertion. Port budgets count from the mean clock arrival at the
 registers, so each port register's offset from that mean comes off its
