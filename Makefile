@@ -77,6 +77,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/sizing.mk
 include flow/eco.mk
+include scripts/views.mk
 
 # The platform sets its own list of barred cells, so the flow's list goes on
 # the command line, where it wins.
@@ -375,7 +376,7 @@ early: $(PLACED_DEF)
 # The project's own checks that sign-off does not make. Other targets join
 # the list as they are written.
 OWN_CHECKS ?= clock-report check-floorplan check-floorplan-final \
-              bus-plan slvt-share utilization latency scan-shift four-state
+              bus-plan slvt-share utilization latency scan-shift four-state views-check
 
 # Sign-off of a block this size fits in memory with 4 cores.
 SIGNOFF_CORES ?= 4
@@ -384,9 +385,10 @@ SIGNOFF_ARGS  ?=
 
 .PHONY: signoff signoff-quick own-checks
 
-# Every check of both modes on a layout built from the sources, then the
+# Every check of both modes on a layout built from the sources, with the
+# hand-off views that sign-off compares with the committed ones, then the
 # project's own checks. All of them run, and any failure fails the target.
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
 	@status=0; \
 	signoff run signoff/cmc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/cmc || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
