@@ -257,9 +257,9 @@ $(TOUCHUP_PLAN): $(ECO_GDS)
 
 # Hold at the fast corner on the same parasitics, timed the way sign-off
 # times it.
-$(HOLD_LIST): $(TOUCHUP_PLAN) flow/hold_list.tcl
+$(HOLD_LIST): $(TOUCHUP_PLAN) flow/hold_list.tcl flow/eco.mk
 	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" HOLD_LIB_FILES="$(call corner_libs,FF)" \
-	HOLD_SDC=$(FUNC_SDC) HOLD_SPEF=$(TOUCHUP_SPEF) HOLD_LIST=$@.new \
+	HOLD_SDC=$(FUNC_SDC) HOLD_SPEF=$(TOUCHUP_SPEF) HOLD_LIST=$@.new HOLD_LIST_MARGIN=$(HOLD_LIST_MARGIN) \
 	openroad -exit -no_init flow/hold_list.tcl > $(CLOCK_DIR)/hold_list.log 2>&1 || { tail -5 $(CLOCK_DIR)/hold_list.log; exit 1; }
 	@grep '^hold list' $(CLOCK_DIR)/hold_list.log
 	mv $@.new $@
@@ -290,7 +290,7 @@ $(PLACED_PNG): $(PLACED_DEF)
 # Checks
 # ---------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-final check-floorplan-fault clock-report clock-report-cts clock-report-fault \
-        clock-stages early
+        clock-stages bus-delays early
 
 CHECK_FLOORPLAN = LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.mk LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
 	openroad -exit -no_init flow/check_floorplan.tcl
@@ -355,6 +355,15 @@ clock-stages: $(FINAL_DEF)
 	  || { tail -5 $(CLOCK_DIR)/final_slow_worst.log; exit 1; }
 	@sed -n '/^latest\|^median\|^gate\|^  stage/p' $(CLOCK_DIR)/final_slow_stages.txt
 	@sed -n '/^Endpoint/,/^$$/p' $(CLOCK_DIR)/final_slow_worst.txt
+
+# The worst path of each bus plan segment at the slow corner, on the same
+# parasitics.
+bus-delays: $(FINAL_DEF)
+	@test -s $(CLOCK_DIR)/final_slow_ports.spef || { echo "no extracted parasitics, run make clock-report first"; exit 1; }
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" TIMING_LIB_FILES="$(call corner_libs,SS)" \
+	TIMING_SDC=$(FUNC_SDC) TIMING_SPEF=$(CLOCK_DIR)/final_slow_ports.spef BUS_PLAN=doc/bus_plan.rst \
+	openroad -exit -no_init scripts/bus_segment_delays.tcl > $(CLOCK_DIR)/bus_delays.log 2>&1; \
+	status=$$?; grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(CLOCK_DIR)/bus_delays.log; exit $$status
 
 # A skew limit of 1 ps, below any tree's, must fail the report.
 clock-report-fault: $(CTS_DEF)

@@ -12,3 +12,7 @@ export ECO_SETUP_MARGIN       = 10
 export ECO_HOLD_MARGIN        = 10
 export ECO_SLEW_MARGIN        = 10
 export ECO_CAP_MARGIN         = 10
+
+# Hold slack in ps under which the touch-up round buffers an endpoint, timed
+# as sign-off times the fast corner.
+HOLD_LIST_MARGIN              = 12

@@ -2,8 +2,10 @@
 # hold_list.tcl : hold misses on extracted parasitics at the fast corner
 # ===========================================================================
 # Times the layout as sign-off does, on the parasitics that the clock plan
-# wrote, and lists every endpoint that misses hold. The touch-up round puts a
-# delay buffer ahead of each of them.
+# wrote, and lists every endpoint whose hold slack is under the margin. The
+# touch-up round puts a delay buffer ahead of each of them. With a margin of
+# 0, sign-off read 7.7 ps at FF on a station scan path, below the 9.6 ps of
+# the layout before the clock tree was shortened.
 
 foreach lef $::env(LAYOUT_LEF_FILES) {
     read_lef $lef
@@ -20,7 +22,8 @@ read_spef $::env(HOLD_SPEF)
 unset_case_analysis [get_ports scan_en]
 
 set pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_LIST_MARGIN) -group_path_count 100000 \
+                  -endpoint_path_count 1] {
     lappend pins [get_full_name [get_property $path endpoint]]
 }
 set pins [lsort -unique $pins]
@@ -32,4 +35,4 @@ foreach pin $pins {
 }
 puts $out "}"
 close $out
-puts "hold list: [llength $pins] endpoints miss hold at the fast corner"
+puts "hold list: [llength $pins] endpoints under $::env(HOLD_LIST_MARGIN) ps of hold slack at the fast corner"
