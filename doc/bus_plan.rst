@@ -215,7 +215,28 @@ Between the macro rows the three buses that cross the middle of the core
 has 1,430 tracks in the 69 um between the rows and M6 has 1,750 over the
 whole height, so the buses take 28% of those tracks.
 
-6. Check
+6. Layout rules
+===============
+
+Timing repair rebuffers bus nets after the repeater pass of placement, and
+the router put 11 to 16% of the bus wire on M2 and M3 when it was left
+free. The layout therefore keeps the plan with two rules of its own, which
+read the tables of sections 4 and 5 from this document.
+
+- Before global routing and in each ECO round, every net of a segment that
+  spans more than the pin access length is held to the layers of its bus.
+  Nets behind buffers added later take the same range.
+- After the repairs of global routing and of each ECO round, every bus net
+  whose run passes 90 um gets a repeater halfway to its loads beyond half
+  the run, until every run is within 90 um, which leaves 10 um for
+  legalization. Setup is then repaired once more without buffering.
+
+The late repeater is a ``BUFx6f_ASAP7_75t_L``. It is stronger than the
+repeater of section 2.2, so a stage stays within the delays derived there.
+The plan's ``BUFx4_ASAP7_75t_R`` cost one path 30 ps where it went in after
+timing repair.
+
+7. Check
 ========
 
 ``make bus-plan`` reads the tables of sections 3, 4 and 5 from this document
@@ -230,3 +251,72 @@ spacing, a long piece on a layer outside the list, or a bus without routed
 wires fails the check. ``make bus-plan-fault`` moves one bit of
 ``stage_middle`` to the west edge in a copy of the DEF and shows that the
 check fails on it.
+
+8. Measured figures
+===================
+
+The figures of this section were measured on the signed-off layout of
+sign-off run 10 (final DEF 92ac196d), by ``make bus-plan`` and by
+``make bus-delays`` on the parasitics that the clock report extracted at
+the slow corner. The stations are given in the following table, with the
+span and mean of their bits against the plan.
+
+==============================================  =======  ===========  ==============  =========
+Registers                                       Planned  Window (um)  Measured x      Mean x
+                                                x (um)                (um)            (um)
+==============================================  =======  ===========  ==============  =========
+``u_xbar_pipe.stage_west``                      15       0 to 30      2.7 to 26.3     20.2
+``u_xbar_pipe.stage_middle``                    224      199 to 249   203.7 to 245.3  235.8
+``u_xbar_pipe.stage_east``                      433      418 to 448   421.7 to 430.3  423.7
+``u_l2_port.wdata``                             15       0 to 30      2.7 to 26.1     5.8
+``u_station_write.g_skid.*_data``               200      175 to 225   175.7 to 198.3  184.2
+``u_station_return.g_plain.stage_data``         160      135 to 185   138.7 to 170.3  165.1
+``u_l2_port.rdata``                             15       0 to 30      3.1 to 26.3     13.6
+``u_dram_port.return_data``                     433      418 to 448   421.7 to 433.4  429.1
+``u_dram_port.u_wdata_station.g_skid.*_data``   433      418 to 448   421.7 to 439.3  425.9
+==============================================  =======  ===========  ==============  =========
+
+Each segment is given in the following table with its longest unbuffered
+run against the 100 um spacing, and with the data delay of its worst setup
+path (logic, repeaters and wire, from the launching clock pin or the input
+port) and that path's slack at SS.
+
+==============  ================================================  ==========  ==========  ==========  =========
+Bus             From                                              Planned     Longest     Worst path  Slack
+                                                                  wire (ps)   run (um)    delay (ps)  (ps)
+==============  ================================================  ==========  ==========  ==========  =========
+``xbar``        ``xbar_in``                                       16          64.6        221.5       131.0
+``xbar``        ``u_xbar_pipe.stage_west``                        219         89.7        580.3       113.6
+``xbar``        ``u_xbar_pipe.stage_middle``                      219         89.3        480.6       226.0
+``xbar``        ``u_xbar_pipe.stage_east``                        16          54.7        154.1       155.2
+``l2_wdata``    ``l2_wdata``                                      16          40.1        223.7       266.2
+``l2_wdata``    ``u_l2_port.wdata``                               11          87.2        543.0       128.2
+``l2_wdata``    ``u_wq.*``                                        200         87.4        598.2       154.3
+``l2_wdata``    ``u_station_write.g_skid.main_data``              179         89.6        707.6       13.4
+``l2_rdata``    ``u_expander.out_*``                              158         89.6        549.0       177.2
+``l2_rdata``    ``u_station_return.g_plain.stage_data``           152         89.8        524.0       213.8
+``l2_rdata``    ``u_l2_port.rdata``                               16          65.6        272.0       194.7
+``dram_rdata``  ``dram_rdata``                                    16          38.4        234.7       172.6
+``dram_rdata``  ``u_dram_port.return_data``                       140         89.0        592.6       123.7
+``dram_rdata``  ``u_rq.*``                                        11          45.2        604.7       79.4
+``dram_wdata``  ``u_packer.*``                                    66          86.0        337.8       333.4
+``dram_wdata``  ``u_dram_port.u_wdata_station.g_skid.main_data``  16          57.3        143.9       211.1
+==============  ================================================  ==========  ==========  ==========  =========
+
+The worst path delays hold the logic at the ends of each segment, which the
+planned wire delay leaves out. The tightest segment is the write path east
+of ``u_station_write``, whose paths end in the packer's stage registers
+through its row select logic.
+
+The routed wire of each bus is given in the following table by layer.
+No piece outside M4 to M7 is longer than the 25 um of pin access.
+
+==============  ==========  ====  ====  ====  ====  ====  ====
+Bus             Routed um   M2    M3    M4    M5    M6    M7
+==============  ==========  ====  ====  ====  ====  ====  ====
+``l2_wdata``    186,825     3%    5%    26%   16%   41%   8%
+``l2_rdata``    120,914     2%    3%    26%   20%   38%   11%
+``dram_rdata``  76,441      6%    8%    32%   16%   32%   7%
+``dram_wdata``  23,839      8%    10%   40%   10%   32%   1%
+``xbar``        171,624     2%    3%    30%   15%   45%   5%
+==============  ==========  ====  ====  ====  ====  ====  ====
