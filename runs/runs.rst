@@ -109,6 +109,27 @@ short record in this folder.
      - 0 beyond a stock block's
      - 54.9
      - ``r08_signoff``
+   * - 9
+     - clock and bus plan trials c1 to c1e: SLVT clock path, gate clones,
+       slice buffers, fixed trunk, bus layers and repeaters (154b45c)
+     - final (flow), clock report, bus plan
+     - -40.4 placed, +8.5 final (flow)
+     - 0 final
+     - -
+     - 2,648 tracks over derated capacity, no edge short of tracks (c1e)
+     - -
+     - 53.4
+     - ``r09_clock_bus_closure``
+   * - 10
+     - full sign-off of run 9's layout c1e (5bbc139)
+     - full sign-off, SIGNOFF PASS
+     - +13.4 sign-off
+     - 0
+     - +7.7 (FF)
+     - as run 9
+     - 0 beyond a stock block's
+     - 53.4
+     - ``r10_signoff``
 
 2. Sizing runs
 ==============
