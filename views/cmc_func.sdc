@@ -46,17 +46,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # register as reference pin is timed from these times, so the input delays
 # below add them and the output delays subtract them.
 # The registers are:
-#   SS  u_wq.u_queue.macro_read[5]$_DFF_P_/CLK
-#   TT  u_packer.g_row[13].data[20]$_DFF_P_/CLK
-#   FF  u_l2_port.entry[5][67]$_DFFE_PP_/CLK
+#   SS  u_packer.g_row[7].data[130]$_DFF_P_/CLK
+#   TT  u_wq.u_queue.g_flop[1].entry[126]$_DFF_P_/CLK
+#   FF  u_dram_port.return_data[98]$_DFF_P_/CLK
 # Set cmc_corner to SS, TT or FF before this file is read.
 if {![info exists ::cmc_corner] || $::cmc_corner ni {SS TT FF}} {
     error "cmc_func.sdc: set cmc_corner to SS, TT or FF before reading it"
 }
 set reference_arrival {
-    SS {240.5 279.6}
-    TT {194.0 226.6}
-    FF {171.1 197.4}
+    SS {238.0 282.1}
+    TT {193.6 227.0}
+    FF {170.7 197.7}
 }
 lassign [dict get $reference_arrival $::cmc_corner] early late
 
