@@ -20,9 +20,12 @@ later. Clock, reset and scan pins are on the north edge.
 
 The ports and protocols are given in the Berehynia-CMC interface
 specification, and the structure behind them in the Berehynia-CMC
-specification. Layout figures in this document come from sign-off run 8 of
-the Berehynia-CMC run table, which gave the verdict SIGNOFF PASS, and every
-table of figures names the run that made it.
+specification. Layout figures in this document come from the layout of
+release 1.0 (final DEF 4206848c), which sign-off runs 11 (the release run)
+and 12 (the record run) of the Berehynia-CMC run table rebuilt from the
+same commit and signed off with the verdict SIGNOFF PASS. Every figure that
+both runs gave is the same. Each table of figures names the run whose
+report it was taken from.
 
 2. Outline and pins
 ===================
@@ -55,7 +58,7 @@ of the west and east edges are on M4, 0.084 um long and 0.024 um wide, at a
 pitch of 0.096 um. On the north edge ``clk`` is on M7 and the reset and scan
 pins are on M5. Within a group on the west or east edge the single-bit pins
 lie at the south end, and the bus bits follow northwards in ascending index.
-The pin groups in the layout of sign-off run 8 are given in the following
+The pin groups in the layout of sign-off run 12 are given in the following
 table, from north to south on the west and east edges and from west to east
 on the north edge. The positions are those of the pin centres.
 
@@ -113,26 +116,31 @@ so that the derates cancel. The insertion delay is the latest of these
 arrivals, the skew is its difference from the earliest, and the mean is
 taken over every sink. The latest late arrival is the latest arrival of any
 sink with the 5% derate. A port register's offset is its arrival less the mean.
-The figures of sign-off run 8 are given in the following table, with the
-specification's limits. The clock slew is that of the sign-off check.
+The figures of sign-off run 12 are given in the following table, with the
+specification's limits. The clock slew is that of the sign-off check, which
+reads it at TT.
 
-.. table:: Clock at each corner, sign-off run 8
+.. table:: Clock at each corner, sign-off run 12
 
    ====================================  =============  =============  =============  ==========
    Figure (ps)                           SS             TT             FF             Limit
    ====================================  =============  =============  =============  ==========
    Sinks (macro clock pins included)     21,695         21,695         21,695
-   Mean arrival                          396.2          302.6          249.2
-   Insertion delay, latest sink          427.7          325.1          275.2          350
-   Latest late arrival, derated          456.8          349.3          296.4
-   Skew                                  53.5           40.0           41.6           80
-   Port register offset, ``l2_*``        -10.8 to +5.7  -9.0 to +6.2   -9.1 to +6.8   within 44.4
-   Port register offset, ``dram_*``      +2.5 to +10.6  -2.1 to +11.1  -5.2 to +12.3  within 44.4
-   Port register offset, ``xbar_*``      -2.5 to +6.9   -1.1 to +6.2   -2.7 to +6.8   within 44.4
-   Port register offset, ``rst_n``       -12.4          -9.9           -9.0           within 44.4
-   Port register offset, scan            -8.3 to +10.0  -7.5 to +8.9   -8.8 to +12.9  within 44.4
-   Clock slew, worst sink                               40.2
+   Mean arrival                          260.0          210.3          184.2
+   Insertion delay, latest sink          287.0          234.9          208.5          350
+   Latest late arrival, derated          310.2          253.1          224.2
+   Skew                                  39.2           36.6           36.6           80
+   Port register offset, ``l2_*``        -9.1 to +9.9   -8.5 to +8.6   -8.6 to +8.0   within 44.4
+   Port register offset, ``dram_*``      -7.3 to +5.2   -4.4 to +4.8   -6.1 to +6.8   within 44.4
+   Port register offset, ``xbar_*``      -4.1 to +7.3   -4.1 to +5.4   -5.0 to +4.8   within 44.4
+   Port register offset, ``rst_n``       -1.8           -1.6           -1.7           within 44.4
+   Port register offset, scan            -10.9 to +8.4  -9.8 to +7.4   -9.6 to +8.8   within 44.4
+   Clock slew, worst sink                               58.7                          60
    ====================================  =============  =============  =============  ==========
+
+The latest sink at every corner is one packer register,
+``u_packer.g_row[11].data[84]``, which was placed 104 um from the gate clone
+that clocks it; every other sink arrives at least 17 ps earlier at SS.
 
 3.3 Balancing the copies
 ------------------------
@@ -159,9 +167,10 @@ block's insertion delay. A top that times the copies by these views needs no
 clock latency of its own on the pin.
 
 The specification bounds the insertion delay to 350 ps at every corner,
-because the neighbouring partitions are built to the same insertion. Where
-the measured figure exceeds that bound (section 12), the top must balance
-against the measured mean arrival and not against 350 ps.
+because the neighbouring partitions are built to the same insertion. The
+block's latest sink is 287.0 ps at SS (section 3.2), within that bound, but
+the top must still balance against the measured mean arrival and not
+against 350 ps.
 
 4. Reset
 ========
@@ -260,20 +269,24 @@ before a view is read.
 5.3 Timing at sign-off
 ----------------------
 
-Sign-off run 8 timed the final layout in both modes at SS (0.63 V, 100 C),
+Sign-off run 12 timed the final layout in both modes at SS (0.63 V, 100 C),
 TT and FF with extracted parasitics, with the clock uncertainty and derates
 of section 5.1. The worst slacks are given in the following table.
 
-.. table:: Timing at sign-off, sign-off run 8
+.. table:: Timing at sign-off, sign-off run 12
 
    ================  ============  ============  ============
    Slack (ps)        SS            TT            FF
    ================  ============  ============  ============
-   func setup        +5.7          +142.2        +214.0
-   func hold         +11.8         +10.3         +9.6
-   shift setup       +5,564.2      +5,689.6      +5,751.0
-   shift hold        +11.8         +10.3         +9.6
+   func setup        +13.4         +199.3        +254.9
+   func hold         +29.8         +19.5         +12.1
+   shift setup       +5,555.5      +5,695.0      +5,770.4
+   shift hold        +29.8         +19.5         +12.1
    ================  ============  ============  ============
+
+Hold inside a copy may read a few ps worse when the top times the block
+flat with its own clock tree than the block does alone; the 12.1 ps at FF is
+the margin left for that.
 
 The setup and clock-to-output times at each pin are held by the Liberty
 views and are not listed here.
@@ -310,42 +323,43 @@ every instance on the workload (section 6.3) and with ideal supplies at the
 21 M9 straps of the rail. The limit is 2% of the supply, or 14.0 mV, per
 rail. The drop in the top's grid up to the straps adds to the block's. If
 the 2% is to hold from the top's supply to the cells, the top's grid may
-take only what the block leaves of it. The figures of sign-off run 8 are
+take only what the block leaves of it. The figures of sign-off run 12 are
 given in the following table.
 
-.. table:: Static drop, sign-off run 8
+.. table:: Static drop, sign-off run 12
 
-   ===================================  =======================  =======================
-   Figure                               ``VDD``                  ``VSS``
-   ===================================  =======================  =======================
-   Worst drop in the block              12.4 mV (1.77%)          13.6 mV (1.94%)
-   Left of the 2% for the top's grid    1.6 mV (0.23%)           0.4 mV (0.06%)
-   Place of the worst drop              north edge, x 257.6 um,  north edge, x 257.6 um,
-                                        beside macro             beside macro
-                                        ``u_bank0.u_state3``     ``u_bank0.u_state3``
-   ===================================  =======================  =======================
+   ===================================  ============================  ============================
+   Figure                               ``VDD``                       ``VSS``
+   ===================================  ============================  ============================
+   Worst drop in the block              10.9 mV (1.555%)              6.2 mV (0.884%)
+   Left of the 2% for the top's grid    3.1 mV (0.445%)               7.8 mV (1.116%)
+   Place of the worst drop              north edge, x 257.6 um, at    x 202.6 um, y 101.7 um, at
+                                        the clock buffer of macro     macro ``u_bank0.u_tag1``
+                                        ``u_bank0.u_state2``
+   ===================================  ============================  ============================
 
 6.3 Power on the workload
 -------------------------
 
 Power is computed at TT on the final layout with the activity of the bench's
 workload run (``test=workload``), in the functional mode at 888 ps. The
-figures of sign-off run 8 are given in the following table, with those of 24
-copies that each run the same workload.
+figures of sign-off run 12 are given in the following table, with those of
+24 copies that each run the same workload.
 
-.. table:: Power on the workload, sign-off run 8
+.. table:: Power on the workload, sign-off run 12
 
    ======================================  ==========  ===========
    Figure                                  One copy    24 copies
    ======================================  ==========  ===========
    Workload run (ns)                       4,349
-   Total power (mW)                        139.0       3,337
+   Total power (mW)                        141.5       3,395
    Macros (mW)                             87.7
-   Sequential cells (mW)                   24.9
-   Combinational cells (mW)                15.7
-   Clock tree (mW)                         10.7
-   Mean supply current at 0.70 V (mA)      199         4,767
-   Energy of the workload run (nJ)         604.6
+   Sequential cells (mW)                   25.0
+   Combinational cells (mW)                15.3
+   Clock tree (mW)                         13.5
+   Leakage, included above (mW)            2.4
+   Mean supply current at 0.70 V (mA)      202         4,850
+   Energy of the workload run (nJ)         615.2
    ======================================  ==========  ===========
 
 The macros' share rests on estimated macro power (section 10).
@@ -388,10 +402,10 @@ location and cut into 8 chains, from ``scan_in[i]`` to ``scan_out[i]``,
 that differ in length by at most one flop. The macros are not in the chains.
 The ASAP7 scan flop has only an inverted output, so each chain inverts at
 every stage, and a bit shifted into a chain of n flops reaches ``scan_out``
-inverted n times. The chains in the layout of sign-off run 8 are given in the
-following table.
+inverted n times. The chains in the layout of sign-off run 12 are given in
+the following table.
 
-.. table:: Scan chains, sign-off run 8
+.. table:: Scan chains, sign-off run 12
 
    ==========  ==========  ==========================================
    Chains      Flops       Bit at ``scan_out`` after a full shift
@@ -415,8 +429,9 @@ follows.
    cycle that does not follow a read, so a pattern must not capture it
    otherwise.
 
-The shift of every chain was simulated on the final netlist of sign-off run 8
-by the project's scan check (``make scan-shift``), which passed.
+The shift of every chain was simulated on the final netlist of sign-off
+runs 11 and 12 by the project's scan check (``make scan-shift``), which
+passed: 256 or 257 bits went through each chain in 2,966 cycles.
 
 9. Latency and throughput
 =========================
@@ -426,8 +441,9 @@ credit available and the DRAM ports ready. They count from the cycle in
 which a beat is presented at an input to the cycle in which the resulting
 beat is valid at an output. The bounds and design values are those of the
 Berehynia-CMC interface specification, section 8, and are given in the
-following table in cycles of ``clk``. The bench on the RTL and the netlist
-latency check of sign-off run 8 measured the first three.
+following table in cycles of ``clk``. The bench on the RTL measured every
+row, and the netlist latency check of sign-off runs 11 and 12 measured the
+first three on the final netlist and on the released netlist view.
 
 ==========================  ==============================  ==========  ==========  ===============================
 From                        To                              Bound       Value       Case
@@ -451,7 +467,7 @@ one sector a cycle at ``l2_wdata``, and reads return one sector a cycle at
 ``l2_rdata``, also when each READ asks for a single sector. One sector a
 cycle is 36 GB/s at 1.125 GHz. The rates are given in the following table.
 
-.. table:: Throughput, sign-off run 8
+.. table:: Throughput, sign-off run 12
 
    ===============================  ===================  ========================
    Stream                           Specification        Bench (``test=workload``)
@@ -545,8 +561,8 @@ corner. Setup and hold of the models hold the block's derates and are
 judged against the derated netlist within 1 ps. Clock-to-output of the
 models is nominal and is judged against the netlist without derates within
 3 ps. Both tolerances cover the reading of the models' tables between their
-points of slew and load. On the layout of sign-off run 10 the worst
-differences were 0.40 ps (setup and hold) and 0.86 ps (clock-to-output) at
+points of slew and load. On the release layout (sign-off run 12) the worst
+differences were 0.40 ps (setup and hold) and 0.87 ps (clock-to-output) at
 SS, and 0.29 and 0.48 ps at FF. Against the derated netlist the nominal
 clock-to-output reads up to 30.4 ps early at SS and 18.4 ps at FF, so a top
 that times the copies by the models must put the block's derates on them.
@@ -569,4 +585,6 @@ The following items are open and concern the top.
 
 One item of the block's own verification is open as well: one mutant of
 the control draw without a killing test, which is equivalent by argument.
-It changes no port, view or figure of this document.
+It changes no port, view or figure of this document. Two of the block's
+margins are thin: the clock slew at the worst sink is 58.7 ps against a
+limit of 60 ps, and setup at SS is +13.4 ps (section 5.3).

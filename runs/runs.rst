@@ -130,6 +130,26 @@ short record in this folder.
      - 0 beyond a stock block's
      - 53.4
      - ``r10_signoff``
+   * - 11
+     - release 1.0 (ed4de2f) from a clean clone, ``signoff run --release``
+     - full sign-off, SIGNOFF PASS (release)
+     - +13.4 sign-off
+     - 0
+     - +12.1 (FF)
+     - as run 9
+     - 0 beyond a stock block's
+     - 53.8
+     - ``r11_release``
+   * - 12
+     - the same commit and layout, ``--record`` (runs/signoff.csv)
+     - full sign-off, SIGNOFF PASS
+     - +13.4 sign-off
+     - 0
+     - +12.1 (FF)
+     - as run 9
+     - 0 beyond a stock block's
+     - 53.8
+     - ``r11_release``
 
 2. Sizing runs
 ==============

@@ -20,70 +20,71 @@ DEF 4206848c, drawn by `flow/draw_layout.tcl` (`make final`) and reduced to
 
 The targets are the specification's, and the locked limits stand in
 `signoff/cmc.limits.toml`. Every figure in the table below comes from one
-layout: the final DEF 92ac196d of commit 154b45c (RTL last changed in
-5d379e4), signed off as run 10 by `make signoff SIGNOFF_ARGS=--record` on
-commit 5bbc139, whose figures stand in `runs/signoff.csv`, and measured by
-the project's own checks as trial c1e (run 9). `runs/runs.rst` holds the run
-table and a record of each run.
+layout, that of release 1.0 (commit ed4de2f, RTL last changed in 5d379e4):
+the final DEF 4206848c, rebuilt from a clean checkout and signed off as
+release run 11 by `signoff run signoff/cmc.toml --release`, whose own checks
+gave the clock, bus plan, SLVT, utilization and latency figures. Run 12
+rebuilt the same DEF on the same commit with `make signoff
+SIGNOFF_ARGS=--record`, gave the same figures, and wrote `runs/signoff.csv`.
+`runs/runs.rst` holds the run table and a record of each run;
+`runs/r11_release.rst` is the release record.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock | 1.125 GHz (888 ps), one clock | 888 ps | design.json, constraints |
-| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | +13.4 ps (SS), +199.3 ps (TT), +254.9 ps (FF) | sign-off run 10 |
-| Hold, 8 ps uncertainty | slack >= 0 | +27.0 ps (SS), +15.5 ps (TT), +7.7 ps (FF) | sign-off run 10 |
-| Clock insertion delay, every corner, macros included | <= 350 ps | 287.0 ps latest, 260.0 ps mean at SS | clock report, run 9 (c1e) |
-| Clock skew, every corner, macros included | <= 80 ps | 39.2 ps at SS | clock report, run 9 (c1e); sign-off run 10 |
-| Port register offset from the mean clock arrival | <= 44.4 ps | 10.9 ps | sign-off run 10 |
-| SLVT share of cells | <= 25% | 5.6% | own check, run 9 (c1e) |
-| Utilization, final | at most 55% (floorplan check) | 53.4% | sign-off run 10 |
-| Static IR drop per rail, 2 mW a macro | <= 2% | 1.56% | sign-off run 10 |
-| Bus plan: stations, 100 um repeater spacing, M4 to M7 | every rule | every rule met, longest run 89.8 um | own check, run 9 (c1e) |
-| Metadata-hit READ, `l2_req` to `dram_cmd` | <= 5 cycles | 5 | bench and netlist check |
-| Compressed read return, `dram_rdata` to `l2_rdata` | <= 6 cycles | 5 | bench and netlist check |
-| `xbar_in` to `xbar_out` | <= 3 cycles | 3 | bench and netlist check |
-| Full-tile write throughput at hits | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 10 |
-| Read throughput at hits, 128-cycle round trip | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 10 |
-| Die area (fixed outline) | 51,390.0 to 51,390.6 um2 | 51,390.3 um2 | sign-off run 10 |
-| Macro area, 17 macros | 10,606.0 to 10,606.3 um2 | 10,606.1 um2 | sign-off run 10 |
-| Standard cells | ceiling 100,000 | 71,712 synthesized | synthesis; unit table in the block specification, section 12.3 |
-| Scan | 8 chains, shift at 100 MHz | 8 chains of 2709 to 2710 flops; shift mode timed | floorplan check, sign-off run 10 |
-| DRC, LVS | no error beyond a stock block's | none beyond a stock block's; LVS clean | sign-off run 10 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off run 10 |
-| Power, workload at TT | - | 141.4 mW | sign-off run 10 |
+| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | +13.4 ps (SS), +199.3 ps (TT), +254.9 ps (FF) | sign-off run 11 |
+| Hold, 8 ps uncertainty | slack >= 0 | +29.8 ps (SS), +19.5 ps (TT), +12.1 ps (FF) | sign-off run 11 |
+| Clock insertion delay, every corner, macros included | <= 350 ps | 287.0 ps (SS), 234.9 ps (TT), 208.5 ps (FF) at the latest sink | clock report, run 11 |
+| Clock skew, every corner, macros included | <= 80 ps | 39.2 ps (SS), 36.6 ps (TT), 36.6 ps (FF) | clock report and sign-off, run 11 |
+| Port register offset from the mean clock arrival | <= 44.4 ps | 10.9 ps | sign-off run 11 |
+| Clock slew at the sinks | <= 60 ps | 58.7 ps | sign-off run 11 |
+| SLVT share of cells | <= 25% | 5.5% | own check, run 11 |
+| Utilization, final | at most 55% (floorplan check) | 53.8% | sign-off run 11 |
+| Static IR drop per rail, 2 mW a macro | <= 2% | 1.555% (VDD), 0.884% (VSS) | sign-off runs 11 and 12 |
+| Bus plan: stations, 100 um repeater spacing, M4 to M7 | every rule | every rule met, longest run 89.8 um | own check, run 11 |
+| Metadata-hit READ, `l2_req` to `dram_cmd` | <= 5 cycles | 5 | bench and netlist check, run 11 |
+| Compressed read return, `dram_rdata` to `l2_rdata` | <= 6 cycles | 5 | bench and netlist check, run 11 |
+| `xbar_in` to `xbar_out` | <= 3 cycles | 3 | bench and netlist check, run 11 |
+| Full-tile write throughput at hits | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 11 |
+| Read throughput at hits, 128-cycle round trip | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 11 |
+| Die area (fixed outline) | 51,390.0 to 51,390.6 um2 | 51,390.3 um2 | sign-off run 11 |
+| Macro area, 17 macros | 10,606.0 to 10,606.3 um2 | 10,606.1 um2 | sign-off run 11 |
+| Standard cells | ceiling 100,000 | 71,712 synthesized, 108,970 placed | synthesis; sign-off run 11; unit table in the block specification, section 12.3 |
+| Scan | 8 chains, shift at 100 MHz | 8 chains of 2709 to 2710 flops, shifted on the netlist; shift mode timed | own checks and sign-off, run 11 |
+| DRC, LVS | no error beyond a stock block's | none beyond a stock block's; LVS clean | sign-off run 11 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off run 11 |
+| Power, workload at TT | - | 141.5 mW (clock tree 13.5, macros 87.7) | sign-off run 11 |
 
 ## What is closed and what is open
 
-Sign-off run 10 on commit 5bbc139 gave **SIGNOFF PASS** (28 checks passed,
-the rest not applicable). The clock insertion delay, which run 8 missed at
-SS with 427.7 ps, is 287.0 ps on the same outline, after the clock cells
-became SLVT, the large clock gates were cloned per 32 registers, the gates
-got slice buffers, and the root was fixed in the pin channel next to the
-clock pin (run 9). The bus plan, which failed 10 rules in run 8, passes
-every rule, with the long bus nets held to M4 to M7 and repeaters put on
-bus nets after the last timing repairs. `signoff/pending` is empty.
+Release 1.0 (commit ed4de2f) is signed off: sign-off run 11, from a clean
+checkout, gave **SIGNOFF PASS** with `--release` (30 checks passed, the rest
+not applicable), and every own check of `make signoff` passed on the same
+build. The views that it rebuilt equal the committed ones. `signoff/pending`
+is empty.
 
 Closed: every bench run on the RTL, coverage, mutants, gate-level
 simulation, equivalence with the 261 gate clones, structure, crossings,
 setup and hold in both modes at SS, TT and FF with extracted parasitics,
 clock slew and port-register skew, electrical limits, power, static drop,
 DRC, LVS, the size bound, the goals (the fixed outline among them), the
-clock report at SS, the bus plan, the SLVT share, utilization and the hand-off
-views with their checks.
+clock report at SS, TT and FF, the bus plan, the SLVT share, utilization,
+the netlist latencies, the scan shift through all 8 chains, the four-state
+run, and the hand-off views with their checks. Hold at FF is 12.1 ps, above
+the 9.6 ps of run 8, and the clock insertion delay, which run 8 missed at SS
+with 427.7 ps, is 287.0 ps.
 
-Open:
+Open, none of which stops the sign-off:
 
-- Hold at FF in run 10 is 7.7 ps, below the 9.6 ps of run 8. The touch-up
-  round now buffers every endpoint under 12 ps of hold at FF (35 endpoints),
-  and sign-off's slack check of the resulting layout read +12.1 ps at FF and
-  +13.4 ps of setup at SS. The release run signs that layout off.
-- The clock report at TT and FF was not run on the run 10 layout; the
-  release run runs it at every corner.
 - One mutant of the control draw, in the metadata bank's miss tag register,
-  has no killing test. It is equivalent by argument (runs/r09 and the run
-  record of the release give the argument): the register is read only
-  inside a miss, during which its input cannot change.
-- Timing of the macros rests on their typical-only views, with a 10%
-  derate, and the views' Liberty models are estimates for that reason.
+  has no killing test. It is equivalent by argument (run record of run 9,
+  section 6): the register is read only inside a miss, during which its
+  input cannot change. No formal proof was run.
+- Timing and power of the macros rest on their typical-only views, with a
+  10% derate, and the views' Liberty models are estimates for that reason.
+  The models hold nominal clock-to-output arcs, on which a top puts the
+  block's derates (integration notes, section 11.2).
+- Thin margins: clock slew 58.7 ps against 60 ps, setup at SS 13.4 ps.
 - The trunk's non-default rule is written with every segment tapered to
   the default width, so the trunk runs at single width.
 
@@ -139,6 +140,11 @@ placed layout. Other targets:
 | `make equivalence` | equivalence of the synthesized and the placed netlist with the RTL |
 | `make model` | the two Murphi models (outside CI) |
 | `make test-model` | the reference model's tests |
+
+A release is signed off with `make signoff SIGNOFF_ARGS=--release`. The
+sign-off command refuses `--release` together with `--record`, so the record
+in `runs/signoff.csv` is written by a run of its own, `make signoff
+SIGNOFF_ARGS=--record`, on the same commit (runs 11 and 12).
 
 The build folder `build/` may be a link to a folder outside the checkout;
 the Makefile creates what it needs.
