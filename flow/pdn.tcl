@@ -23,6 +23,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 0.3
+# VDD takes a second M5 strap halfway along each pitch. Rows that start at a
+# macro halo otherwise run up to 5.4 um of 18 nm rail to their first via stack,
+# and the macro clock buffers are placed at those row ends.
+add_pdn_stripe -grid core -layer M5 -width 0.12                -pitch 5.4  -offset 3.0 -nets VDD
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 3.6
 add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 1.6
