@@ -670,12 +670,20 @@ stands in the pin channel of the north bank next to the pin and drives a
 trunk west and east along the corridor to eight taps, one for each eighth
 of the core's width. Every clock gate with more than 32 registers is cloned,
 one clone for each cluster of 32 registers, placed at the cluster, so that
-at most one buffer level stands behind a gate. The gates take the clock
-from two gate roots beside the root, one for each half, through a slice
-buffer in each eighth and gate taps that each serve up to eight gates. The
-clock tree builder builds the leaves beneath the taps and the gates, and
-delay buffers ahead of the early branches balance them on the extracted
-layout. The macros' clock pins hang on the register tree, each through a
+at most one buffer level stands behind a gate. A register placed more than
+30 um from the middle of its cluster joins a nearer clone of the same gate,
+or gets a clone of its own. The gates take the clock from two gate roots
+below the root, one for each half, through a slice buffer in each eighth
+and gate taps that each serve up to eight gates. The clock tree builder
+builds the leaves beneath the taps and the gates, each leaf driving at most
+32 registers, and delay buffers ahead of the early branches balance them on
+the extracted layout.
+
+The root, trunk, gate root and slice nets are routed on M6 and M7 under a
+rule of 160 nm width and 72 nm spacing. These layers allow only the widths
+of their width table (32, 160, 288 nm and up), and metal wider than 32 nm
+needs 72 nm of spacing, so a rule at twice the default width (64 nm) could
+not be kept by the router. The macros' clock pins hang on the register tree, each through a
 buffer of its own. The root, trunk, taps and gate roots are fixed on their
 rows where they are placed, and every cell of the clock path is SLVT, so
 that the branches track across corners.

@@ -19,6 +19,11 @@ export CTS_BUF_LIST           = $(foreach size,4 6f 8 12f,BUFx$(size)_ASAP7_75t_
 export CLOCK_MAX_SLEW         = 50
 export CLOCK_MAX_SKEW         = 30
 
+# Leaves drive at most this many registers. The builder's wire model held a
+# leaf of 64 port registers at the west edge to 34 ps, where the routed net,
+# a chain of up to 950 ohm on M2 and M3, gave 58.7 ps at TT.
+export CLOCK_LEAF_SINKS       = 32
+
 # ---------------------------------------------------------------------------
 # Branch balance
 # ---------------------------------------------------------------------------
@@ -30,10 +35,12 @@ export CLOCK_SRAM_BUFFER      = BUFx12f_ASAP7_75t_$(CLOCK_VT)
 # Clock gates
 # ---------------------------------------------------------------------------
 # A gate with more registers than the cluster size is cloned, one clone at
-# each cluster of its registers; 0 clones none. A gate tap drives up to the
-# tap load of gates.
+# each cluster of its registers; 0 clones none. A register further than the
+# reach, in um, from its cluster gets a clone nearer to it. A gate tap drives
+# up to the tap load of gates.
 CLOCK_GATE_CLUSTER           ?= 32
 export CLOCK_GATE_CLUSTER
+export CLOCK_GATE_REACH      ?= 30
 export CLOCK_GATE_TAP_LOAD   ?= 8
 
 # ---------------------------------------------------------------------------

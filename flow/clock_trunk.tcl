@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
         [expr {double([$box xMax]) / $dbu + $clearance}] [expr {double([$box yMax]) / $dbu + $clearance}]]
 }
 
-# Nearest height to y at which a buffer at x stands clear of every macro.
-proc free_height {x y} {
+# Nearest height to y at which a buffer at x stands clear of every macro, or
+# none.
+proc clear_height {x y} {
     set candidates [list $y]
     foreach keepout $::keepouts {
         lassign $keepout x0 y0 x1 y1
@@ -48,7 +49,7 @@ proc free_height {x y} {
     }
     set best ""
     foreach candidate $candidates {
-        if {$candidate < $::core_y0 + 0.3 || $candidate > $::core_y1 - 0.6} continue
+        if {$candidate < $::core_y0 || $candidate > $::core_y1 - 0.6} continue
         set blocked 0
         foreach keepout $::keepouts {
             lassign $keepout x0 y0 x1 y1
@@ -60,29 +61,39 @@ proc free_height {x y} {
             set best $candidate
         }
     }
-    if {$best eq ""} {
+    return $best
+}
+
+proc free_height {x y} {
+    set height [clear_height $x $y]
+    if {$height eq ""} {
         utl::error FLW 950 "no free height for a clock buffer at x $x"
     }
-    return $best
+    return $height
 }
 
 # Nearest free place to (x, y), above or below the macros at x or beside
 # them at height y, as {x y}.
 proc free_spot {x y} {
-    set best [list $x [free_height $x $y]]
-    set best_distance [expr {abs([lindex $best 1] - $y)}]
+    set height [clear_height $x $y]
+    set best [list $x $height]
+    set best_distance [expr {$height eq "" ? 1e12 : abs($height - $y)}]
     foreach keepout $::keepouts {
         lassign $keepout x0 y0 x1 y1
         if {$y < $y0 || $y > $y1} continue
         foreach candidate [list [expr {$x0 - 0.6}] [expr {$x1 + 0.6}]] {
             if {$candidate < $::core_x0 + 0.6 || $candidate > $::core_x1 - 0.6} continue
-            set height [free_height $candidate $y]
+            set height [clear_height $candidate $y]
+            if {$height eq ""} continue
             set distance [expr {abs($candidate - $x) + abs($height - $y)}]
             if {$distance < $best_distance} {
                 set best [list $candidate $height]
                 set best_distance $distance
             }
         }
+    }
+    if {[lindex $best 1] eq ""} {
+        utl::error FLW 958 "no free place for a clock buffer near $x $y"
     }
     return $best
 }
@@ -94,9 +105,16 @@ proc free_spot {x y} {
 set ::rows {}
 foreach row [$block getRows] {
     lassign [$row getOrigin] x_origin y_origin
-    lappend ::rows [list $y_origin [$row getOrient] $x_origin [[$row getSite] getWidth]]
+    lappend ::rows [list $y_origin [$row getOrient] $x_origin [[$row getSite] getWidth] [[$row getBBox] xMax]]
 }
+# Taps and end caps are fixed, and the trunk buffers keep clear of them too.
 set ::trunk_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::trunk_boxes [list [$box yMin] [$box xMin] [$box xMax]]
+}
 
 proc add_buffer {name master_name x y input_net} {
     set block [ord::get_db_block]
@@ -118,12 +136,17 @@ proc add_buffer {name master_name x y input_net} {
         }
     }
 
-    # On the nearest row and site clear of the trunk buffers placed before
+    # On the nearest row and site clear of the trunk buffers placed before,
+    # inside the row's ends
+    set x_want [expr {round($x * $dbu)}]
     set row [lindex [lsort -real -index 0 [lmap entry $::rows {
-        list [expr {abs([lindex $entry 0] - round($y * $dbu))}] {*}$entry}]] 0]
-    lassign $row -> row_y orient x_origin site_width
+        lassign $entry row_y -> row_x0 -> row_x1
+        set outside [expr {max(0, $row_x0 - $x_want, $x_want - $row_x1)}]
+        list [expr {abs($row_y - round($y * $dbu)) + $outside}] {*}$entry}]] 0]
+    lassign $row -> row_y orient x_origin site_width x_end
     set width [$master getWidth]
-    set x_dbu [expr {$x_origin + round((round($x * $dbu) - $width / 2 - $x_origin) / double($site_width)) * $site_width}]
+    set x_dbu [expr {$x_origin + round(($x_want - $width / 2 - $x_origin) / double($site_width)) * $site_width}]
+    set x_dbu [expr {max($x_origin, min($x_dbu, $x_end - $width))}]
     set moved 1
     while {$moved} {
         set moved 0
@@ -168,6 +191,59 @@ proc split_loads {loads limit} {
            [split_loads [lrange $sorted $half end] $limit]
 }
 
+# Halving by count leaves a register that placement put far from the rest of
+# its row in a cluster whose gate stands at the middle of the others: one
+# packer register hung 104 um from its gate and was the latest sink. A
+# register further than the reach from its cluster's median joins the
+# nearest cluster within reach that has room, or starts a cluster of its own.
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc gather_outliers {groups limit reach} {
+    set kept {}
+    set centres {}
+    set outliers {}
+    foreach group $groups {
+        set x [median [lmap load $group {lindex $load 1}]]
+        set y [median [lmap load $group {lindex $load 2}]]
+        set near {}
+        foreach load $group {
+            if {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y) > $reach} {
+                lappend outliers $load
+            } else {
+                lappend near $load
+            }
+        }
+        if {[llength $near]} {
+            lappend kept $near
+            lappend centres [list $x $y]
+        }
+    }
+
+    foreach load [lsort -integer -index 1 $outliers] {
+        lassign $load -> x y
+        set best -1
+        set best_distance $reach
+        for {set index 0} {$index < [llength $kept]} {incr index} {
+            lassign [lindex $centres $index] centre_x centre_y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$distance <= $best_distance && [llength [lindex $kept $index]] < $limit} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        if {$best < 0} {
+            lappend kept [list $load]
+            lappend centres [list $x $y]
+        } else {
+            lset kept $best [concat [lindex $kept $best] [list $load]]
+        }
+    }
+    return $kept
+}
+
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
@@ -175,6 +251,7 @@ if {$gate_master eq "NULL"} {
     utl::error FLW 956 "no cell $::env(CLOCK_GATE_CELL) for the clock gates"
 }
 set cluster $::env(CLOCK_GATE_CLUSTER)
+set reach [expr {$::env(CLOCK_GATE_REACH) * [$block getDbUnitsPerMicron]}]
 set clones 0
 foreach iterm [$clock_net getITerms] {
     set gate [$iterm getInst]
@@ -188,7 +265,7 @@ foreach iterm [$clock_net getITerms] {
         lassign [[$load getInst] getLocation] x y
         lappend loads [list $load $x $y]
     }
-    set groups [split_loads $loads $cluster]
+    set groups [gather_outliers [split_loads $loads $cluster] $cluster $reach]
     for {set index 1} {$index < [llength $groups]} {incr index} {
         set name "[$gate getName]_clone_$index"
         set clone [odb::dbInst_create $block $gate_master $name]
@@ -297,8 +374,11 @@ utl::info FLW 953 "clock taps carry [join $tap_loads {, }] registers"
 # moves to the middle of its registers, so that its tree starts where its
 # loads are.
 set gate_nets {}
-foreach side {west east} offset {-2.0 2.0} {
-    lassign [free_spot [expr {$root_x + $offset}] $root_y] x y
+# The gate roots stand on rows of their own below the root. Beside it on one
+# row, the three buffers drew 173 uA from one rail end and set the worst
+# static drop.
+foreach side {west east} offset {-2.0 2.0} drop {0.54 1.08} {
+    lassign [free_spot [expr {$root_x + $offset}] [expr {$root_y - $drop}]] x y
     lappend gate_nets [add_buffer clock_gate_$side $::env(CLOCK_TRUNK_CELL) $x $y $clock_net]
 }
 
@@ -316,8 +396,7 @@ foreach iterm $gates {
         incr count
     }
     if {$count} {
-        set x [expr {$sum_x / $count / $dbu}]
-        set y [free_height $x [expr {$sum_y / $count / $dbu}]]
+        lassign [free_spot [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] x y
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     }
     lassign [$inst getLocation] x y
@@ -357,14 +436,15 @@ for {set slice 0} {$slice < $tap_count} {incr slice} {
     }
     set x [expr {$sum_x / [llength $centres]}]
     set root [lindex $gate_nets [expr {2 * $slice / $tap_count}]]
-    set slice_net [add_buffer clock_gate_slice_$slice $::env(CLOCK_TRUNK_CELL) $x \
-        [free_height $x [expr {$sum_y / [llength $centres]}]] $root]
+    lassign [free_spot $x [expr {$sum_y / [llength $centres]}]] x y
+    set slice_net [add_buffer clock_gate_slice_$slice $::env(CLOCK_TRUNK_CELL) $x $y $root]
     lappend trunk_nets [$slice_net getName]
 
     set index 0
     foreach group $groups centre $centres {
         lassign $centre x y
-        set tap_net [add_buffer clock_gate_tap_${slice}_$index $::env(CLOCK_TRUNK_CELL) $x [free_height $x $y] $slice_net]
+        lassign [free_spot $x $y] x y
+        set tap_net [add_buffer clock_gate_tap_${slice}_$index $::env(CLOCK_TRUNK_CELL) $x $y $slice_net]
         foreach member $group {
             [lindex $member 0] connect $tap_net
         }
@@ -379,7 +459,10 @@ foreach net $gate_nets {
 # ---------------------------------------------------------------------------
 # Trunk routing rule
 # ---------------------------------------------------------------------------
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# M6 and M7 take only the widths of their width table (32, 160, 288 nm and
+# up), and metal wider than 32 nm needs 72 nm of spacing. At twice the width
+# (64 nm), the router tapered the whole trunk to the default width.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
@@ -407,6 +490,7 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
     -buf_list $::env(CTS_BUF_LIST) \
+    -sink_clustering_size $::env(CLOCK_LEAF_SINKS) \
     -max_slew $::env(CLOCK_MAX_SLEW) \
     -max_skew $::env(CLOCK_MAX_SKEW)]
 utl::info FLW 954 "tree built on [llength $tree_nets] nets"
