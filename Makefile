@@ -49,8 +49,12 @@ CLOCK_PLAN     := $(BUILD_DIR)/clock/plan.tcl
 CLOCK_SPEF     := $(BUILD_DIR)/clock/base.spef
 ECO_RESULTS    := $(LAYOUT_WORK)/results/asap7/cmc/eco
 ECO_GDS        := $(ECO_RESULTS)/6_final.gds
-TOUCHUP_PLAN   := $(BUILD_DIR)/clock/eco_plan.tcl
-TOUCHUP_SPEF   := $(BUILD_DIR)/clock/eco.spef
+BALANCE_PLAN   := $(BUILD_DIR)/clock/eco_plan.tcl
+BALANCE_SPEF   := $(BUILD_DIR)/clock/eco.spef
+BALANCE_RESULTS := $(LAYOUT_WORK)/results/asap7/cmc/balance
+BALANCE_GDS    := $(BALANCE_RESULTS)/6_final.gds
+TOUCHUP_PLAN   := $(BUILD_DIR)/clock/balance_plan.tcl
+TOUCHUP_SPEF   := $(BUILD_DIR)/clock/balance.spef
 HOLD_LIST      := $(BUILD_DIR)/clock/hold_list.tcl
 TOUCHUP_RESULTS := $(LAYOUT_WORK)/results/asap7/cmc/touchup
 TOUCHUP_GDS    := $(TOUCHUP_RESULTS)/6_final.gds
@@ -115,7 +119,8 @@ ROUTE_INPUTS     = $(STAMP_DIR)/groute.sum flow/route.mk tools/route_gate.sh
 FINISH_INPUTS    = $(STAMP_DIR)/route.sum flow/route.mk flow/final_settings.tcl
 ECO_INPUTS       = $(STAMP_DIR)/finish.sum $(CLOCK_PLAN) flow/eco.mk flow/eco.tcl flow/clock_branches.tcl flow/repair_settings.tcl \
                    $(BUS_LAYER_INPUTS)
-TOUCHUP_INPUTS   = $(STAMP_DIR)/eco.sum $(TOUCHUP_PLAN) $(HOLD_LIST)
+BALANCE_INPUTS   = $(STAMP_DIR)/eco.sum $(BALANCE_PLAN)
+TOUCHUP_INPUTS   = $(STAMP_DIR)/balance.sum $(TOUCHUP_PLAN) $(HOLD_LIST)
 
 .PHONY: FORCE
 FORCE:
@@ -144,6 +149,9 @@ $(STAMP_DIR)/finish.sum: $(ROUTED_DEF) FORCE
 $(STAMP_DIR)/eco.sum: $(CLOCK_PLAN) FORCE
 	$(call write_stamp,$(ECO_INPUTS),)
 
+$(STAMP_DIR)/balance.sum: $(BALANCE_PLAN) FORCE
+	$(call write_stamp,$(BALANCE_INPUTS),)
+
 $(STAMP_DIR)/touchup.sum: $(HOLD_LIST) FORCE
 	$(call write_stamp,$(TOUCHUP_INPUTS),)
 
@@ -158,7 +166,7 @@ cts: $(CTS_DEF)
 groute: $(GROUTE_REPORT) $(CONGESTION_PNG)
 route: $(ROUTED_DEF)
 finish: $(FINISHED_GDS)
-eco: $(ECO_GDS) $(TOUCHUP_GDS)
+eco: $(ECO_GDS) $(BALANCE_GDS) $(TOUCHUP_GDS)
 final: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG)
 
 $(FLOORPLAN_DEF): $(STAMP_DIR)/floorplan.sum
@@ -244,21 +252,35 @@ define eco_round
 endef
 
 # The eco round applies the clock plan and repairs on the base layout's
-# parasitics. The touch-up round repairs what is left on the parasitics of
-# the eco round's layout, and changes nothing where nothing is left.
+# parasitics, and the balance round does the same with a plan measured on
+# the eco round's layout. The touch-up round repairs what is left on the
+# parasitics of the balance round's layout, and changes nothing where
+# nothing is left.
 $(ECO_GDS): $(STAMP_DIR)/eco.sum
 	@date +%s > $(STAMP_DIR)/eco.start
 	$(call eco_round,eco,$(LAYOUT_RESULTS),$(PROJECT_DIR)/$(CLOCK_PLAN),$(PROJECT_DIR)/$(CLOCK_SPEF),)
 	$(call time_stage,eco)
 
-$(TOUCHUP_PLAN): $(ECO_GDS)
-	$(call CLOCK_MEASURE,$(ECO_RESULTS)/6_final.def,$@.new,$(TOUCHUP_SPEF),$(CLOCK_DIR)/eco_plan.log)
+# A delay buffer ahead of a branch that had none changes the slew at its
+# first cell, so the first plan lands branches up to 35 ps off. The balance
+# round applies a second plan, measured on the eco round's layout.
+$(BALANCE_PLAN): $(ECO_GDS)
+	$(call CLOCK_MEASURE,$(ECO_RESULTS)/6_final.def,$@.new,$(BALANCE_SPEF),$(CLOCK_DIR)/eco_plan.log)
+	mv $@.new $@
+
+$(BALANCE_GDS): $(STAMP_DIR)/balance.sum
+	@date +%s > $(STAMP_DIR)/balance.start
+	$(call eco_round,balance,$(ECO_RESULTS),$(PROJECT_DIR)/$(BALANCE_PLAN),$(PROJECT_DIR)/$(BALANCE_SPEF),)
+	$(call time_stage,balance)
+
+$(TOUCHUP_PLAN): $(BALANCE_GDS)
+	$(call CLOCK_MEASURE,$(BALANCE_RESULTS)/6_final.def,$@.new,$(TOUCHUP_SPEF),$(CLOCK_DIR)/balance_plan.log)
 	mv $@.new $@
 
 # Hold at the fast corner on the same parasitics, timed the way sign-off
 # times it.
 $(HOLD_LIST): $(TOUCHUP_PLAN) flow/hold_list.tcl flow/eco.mk
-	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" HOLD_LIB_FILES="$(call corner_libs,FF)" \
+	LAYOUT_DEF=$(BALANCE_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" HOLD_LIB_FILES="$(call corner_libs,FF)" \
 	HOLD_SDC=$(FUNC_SDC) HOLD_SPEF=$(TOUCHUP_SPEF) HOLD_LIST=$@.new HOLD_LIST_MARGIN=$(HOLD_LIST_MARGIN) \
 	openroad -exit -no_init flow/hold_list.tcl > $(CLOCK_DIR)/hold_list.log 2>&1 || { tail -5 $(CLOCK_DIR)/hold_list.log; exit 1; }
 	@grep '^hold list' $(CLOCK_DIR)/hold_list.log
@@ -266,7 +288,7 @@ $(HOLD_LIST): $(TOUCHUP_PLAN) flow/hold_list.tcl flow/eco.mk
 
 $(TOUCHUP_GDS): $(STAMP_DIR)/touchup.sum
 	@date +%s > $(STAMP_DIR)/touchup.start
-	$(call eco_round,touchup,$(ECO_RESULTS),,$(PROJECT_DIR)/$(TOUCHUP_SPEF),$(PROJECT_DIR)/$(HOLD_LIST))
+	$(call eco_round,touchup,$(BALANCE_RESULTS),,$(PROJECT_DIR)/$(TOUCHUP_SPEF),$(PROJECT_DIR)/$(HOLD_LIST))
 	$(call time_stage,touchup)
 
 $(FINAL_GDS): $(TOUCHUP_GDS)
