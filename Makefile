@@ -294,7 +294,7 @@ $(TOUCHUP_GDS): $(STAMP_DIR)/touchup.sum
 $(FINAL_GDS): $(TOUCHUP_GDS)
 	@mkdir -p $(FINAL_DIR)
 	cp $(TOUCHUP_RESULTS)/6_final.def $(FINAL_DEF)
-	cp $(TOUCHUP_GDS) $@
+	python3 scripts/gds_fixed_date.py $(TOUCHUP_GDS) $@
 
 $(FINAL_DEF): $(FINAL_GDS)
 

@@ -49,7 +49,7 @@ views_log = status=$$?; \
 	if [ $$status -ne 0 ]; then grep -v '^\[INFO\|^\[WARNING STA-1212\]\|^Warning 1212' $(1) | tail -20; exit $$status; fi; \
 	grep -h '$(2)' $(1)
 
-.PHONY: views views-check views-check-fault views-check-pins views-check-pins-fault \
+.PHONY: views views-check views-check-fault views-check-repeat views-check-repeat-fault views-check-pins views-check-pins-fault \
         views-check-timing views-check-timing-fault views-check-latency views-check-latency-fault
 
 views: $(VIEWS_DIR)/checksums.txt
@@ -97,8 +97,14 @@ views_reference = @mkdir -p $(VIEWS_DIR) $(VIEWS_WORK); \
 	$(VIEWS_OPENROAD) scripts/views_reference.tcl > $(VIEWS_WORK)/$(1)_$(2).log 2>&1; \
 	$(call views_log,$(VIEWS_WORK)/$(1)_$(2).log,^reference\|^FAIL)
 
+# The writer stamps each SPEF with its time of writing, which a fixed date
+# line replaces, so that a rebuild gives the same file.
+VIEWS_SPEF_DATE = *DATE "00:00:00 Thursday January 1, 1970"
+
 $(VIEWS_WORK)/func_%.reference $(VIEWS_DIR)/cmc_%.spef: $(VIEWS_DEF) $(FUNC_SDC) scripts/views_reference.tcl
 	$(call views_reference,func,$*,$(FUNC_SDC),1)
+	@test "$$(grep -c '^\*DATE ' $(VIEWS_DIR)/cmc_$*.spef)" = 1 || { echo "cmc_$*.spef has no single date line"; exit 1; }
+	sed -i 's/^\*DATE .*/$(VIEWS_SPEF_DATE)/' $(VIEWS_DIR)/cmc_$*.spef
 
 $(VIEWS_WORK)/shift_%.reference: $(VIEWS_DIR)/cmc_%.spef $(SHIFT_SDC) scripts/views_reference.tcl
 	$(call views_reference,shift,$*,$(SHIFT_SDC),0)
@@ -151,8 +157,8 @@ $(VIEWS_DIR)/checksums.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 # ---------------------------------------------------------------------------
 # Checks of the views
 # ---------------------------------------------------------------------------
-views-check: views-check-pins views-check-timing views-check-latency
-views-check-fault: views-check-pins-fault views-check-timing-fault views-check-latency-fault
+views-check: views-check-pins views-check-timing views-check-latency views-check-repeat
+views-check-fault: views-check-pins-fault views-check-timing-fault views-check-latency-fault views-check-repeat-fault
 
 VIEWS_CHECK_PINS = python3 scripts/views_check_pins.py $(VIEWS_DEF) $(1) $(2)
 
@@ -255,3 +261,23 @@ views-check-latency: $(VIEWS_LATENCY_WORK)/cmc.v
 
 views-check-latency-fault: $(VIEWS_LATENCY_WORK)/cmc.v
 	$(MAKE) --no-print-directory latency-fault $(VIEWS_LATENCY_ARGS)
+
+# ---------------------------------------------------------------------------
+# Repeatable views
+# ---------------------------------------------------------------------------
+# Every view, GDS and SPEF included, has the checksum that the release
+# committed in views/checksums.txt.
+views_compare = python3 scripts/views_compare.py $(1) $(2)
+
+views-check-repeat: $(VIEWS_DIR)/checksums.txt
+	$(call views_compare,views/checksums.txt,$<)
+
+# A checksum with one digit changed must fail the comparison.
+views-check-repeat-fault: $(VIEWS_DIR)/checksums.txt
+	@mkdir -p $(VIEWS_FAULTS)
+	sed '1s/^./x/' $< > $(VIEWS_FAULTS)/checksums.txt
+	@if $(call views_compare,views/checksums.txt,$(VIEWS_FAULTS)/checksums.txt) > $(VIEWS_FAULTS)/repeat.log 2>&1; then \
+	  echo "the comparison passed a changed checksum"; exit 1; \
+	fi
+	@grep '^FAIL' $(VIEWS_FAULTS)/repeat.log
+	@echo "the comparison caught the changed checksum"
