@@ -312,7 +312,7 @@ $(PLACED_PNG): $(PLACED_DEF)
 # Checks
 # ---------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-final check-floorplan-fault clock-report clock-report-cts clock-report-fault \
-        clock-stages bus-delays early
+        clock-stages clock-slews bus-delays early
 
 CHECK_FLOORPLAN = LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.mk LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
 	openroad -exit -no_init flow/check_floorplan.tcl
@@ -377,6 +377,25 @@ clock-stages: $(FINAL_DEF)
 	  || { tail -5 $(CLOCK_DIR)/final_slow_worst.log; exit 1; }
 	@sed -n '/^latest\|^median\|^gate\|^  stage/p' $(CLOCK_DIR)/final_slow_stages.txt
 	@sed -n '/^Endpoint/,/^$$/p' $(CLOCK_DIR)/final_slow_worst.txt
+
+# The worst clock-pin slews at TT and SS with their leaf nets, on the
+# parasitics that the clock report extracted, against the tree builder's own
+# wire model, and the distance from each clock gate to its registers.
+clock-slews: $(FINAL_DEF)
+	@status=0; for corner in typical:TT slow:SS; do \
+	  name=$${corner%%:*}; lib=$${corner##*:}; \
+	  test -s $(CLOCK_DIR)/final_$${name}_ports.spef || { echo "no extracted parasitics, run make clock-report first"; exit 1; }; \
+	  LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" CLOCK_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLOCK_LIB_FILES="$$(if [ $$lib = TT ]; then echo '$(call corner_libs,TT)'; else echo '$(call corner_libs,SS)'; fi)" \
+	  CLOCK_SPEF=$(CLOCK_DIR)/final_$${name}_ports.spef CLOCK_SLEWS=$(CLOCK_DIR)/final_$${name}_slews.txt \
+	  openroad -exit -no_init flow/clock_slews.tcl > $(CLOCK_DIR)/final_$${name}_slews.log 2>&1 \
+	    || { tail -5 $(CLOCK_DIR)/final_$${name}_slews.log; status=1; }; \
+	  echo "$$lib"; cat $(CLOCK_DIR)/final_$${name}_slews.txt; \
+	done; exit $$status
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" CLOCK_REACH_REPORT=$(CLOCK_DIR)/final_gate_reach.txt \
+	openroad -exit -no_init flow/clock_gate_reach.tcl > $(CLOCK_DIR)/final_gate_reach.log 2>&1 \
+	  || { tail -5 $(CLOCK_DIR)/final_gate_reach.log; exit 1; }
+	@cat $(CLOCK_DIR)/final_gate_reach.txt
 
 # The worst path of each bus plan segment at the slow corner, on the same
 # parasitics.
