@@ -98,10 +98,12 @@ The pin order view (section 11) lists every pin with its layer and position.
 in the pin channel of the north metadata bank, 4 um from the pin, and drives
 a trunk west and east along the middle corridor to eight taps, one for each
 eighth of the core's width. The clock gates, cloned so that none drives more
-than 32 registers, take the clock from two gate roots beside the root
-through a slice buffer in each eighth. Every cell of the clock path is SLVT.
-The tree ends at every flop and at the clock pins of the 17 macros, which
-are balanced with the flops, and it is routed on M4 to M7.
+than 32 registers and none stands more than about 30 um from a register,
+take the clock from two gate roots below the root through a slice buffer in
+each eighth. Every cell of the clock path is SLVT. The tree ends at every
+flop and at the clock pins of the 17 macros, which are balanced with the
+flops, and it is routed on M4 to M7. The root, trunk, gate root and slice
+nets run on M6 and M7 at 160 nm width with 72 nm spacing.
 
 The block's constraints drive every input, ``clk`` included, from a
 ``BUFx4_ASAP7_75t_L``. Clock arrivals are therefore measured from the edge at
