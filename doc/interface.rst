@@ -136,14 +136,16 @@ the L2 matches beats to requests by order.
 A CONFIG request writes one register, given in the following table. The
 value is ``mask[31:0]``. All registers are zero after reset.
 
-=========  ================  =================================================
-Index      Register          Function
-=========  ================  =================================================
-0 to 7     ``clear_value``   clear value 0 to 7, a 32-bit pixel
-8          ``clear_enable``  bit k enables clear value k for new encodings
-9          ``meta_base``     bits [42:11] of the metadata base sector address
-10 to 15   none              ignored
-=========  ================  =================================================
+=========  ==================  ===============================================
+Index      Register            Function
+=========  ==================  ===============================================
+0 to 7     ``clear_value``     clear value 0 to 7, a 32-bit pixel
+8          ``clear_enable``    bit k enables clear value k for new encodings
+9          ``meta_base``       bits [42:11] of the metadata base sector address
+10         ``encode_disable``  bit 0 disables D2 and bit 1 disables D4 for new
+                               encodings; bits [31:2] are ignored
+11 to 15   none                ignored
+=========  ==================  ===============================================
 
 A clear value is locked from the first cycle in which its enable bit is set
 until the next reset: a later CONFIG of that clear value is ignored. Clearing
@@ -155,6 +157,17 @@ writes back the lines of the old region, but the controller may order those
 write-backs and the first fills from the new region either way, because
 they touch different sectors. The new region must therefore hold valid
 metadata before the CONFIG is sent.
+
+``encode_disable`` lets software stop new delta encodings without a reset.
+A tile that would be encoded in a disabled format takes the next larger
+format that is enabled: D2 becomes D4, and D4 becomes uncompressed, so a
+tile whose deltas fit D2 is stored uncompressed when both bits are set.
+Constant encodings depend only on ``clear_enable``. Tiles already stored
+keep expanding as they were encoded, and a change of the register writes
+nothing back. Like every register, it applies to the requests after the
+CONFIG in request order and to none before it (section 7.2). A merge
+encodes with the value in force when it encodes, which for every merge is
+the value seen by the writes that opened it.
 
 4. DRAM interface
 =================
@@ -260,8 +273,9 @@ in the first format that fits, in this order:
    The lowest such clear value ``k`` gives state ``k`` + 1. No data is
    written.
 2. D2: the range (maximum minus minimum) of each channel is at most 3, 3, 3
-   and 1 for channels 0 to 3.
-3. D4: the ranges are at most 15, 15, 15 and 3.
+   and 1 for channels 0 to 3, and ``encode_disable[0]`` is 0.
+3. D4: the ranges are at most 15, 15, 15 and 3, and ``encode_disable[1]``
+   is 0.
 4. uncompressed: one WRITE of 8 sectors.
 
 A D2 tile is written as one WRITE of 2 sectors at the tile's sector 0, and a

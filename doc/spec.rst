@@ -38,7 +38,8 @@ Unit                    Contents                                              Ma
 ======================  ====================================================  =============
 ``cmc``                 top: unit instances, reset fan-out, stations
 ``cmc_l2_port``         west port registers, request queue, credit counters
-``cmc_cfg``             clear values, enables and locks, metadata base
+``cmc_cfg``             clear values, enables and locks, metadata base,
+                        encoding disables
 ``cmc_dispatch``        request pipeline, hazard table, read descriptors,
                         read command build, state update engine
 ``cmc_meta_bank`` (x2)  tags and states, pseudo-LRU, fill, write-back,        6 x 128x64
@@ -215,7 +216,12 @@ through one mid-block station. The packer holds ``PACK_TILES`` tile buffers,
 which the requests take in turn. A tile is written into its buffer one
 sector a cycle, while the minimum and maximum of each channel are reduced in
 two register stages. The format (interface specification, section 5.2) is
-therefore chosen two cycles after the last sector is in. The tile is then
+therefore chosen two cycles after the last sector is in. The choice reads
+``encode_disable`` from ``cmc_cfg`` in that cycle: a tile that fits D2 with
+D2 barred takes D4 unless D4 is barred too, and any tile takes the
+uncompressed format where D4 would be barred. The register can change only
+while the packer is empty (section 3.6), so every tile of one request is
+encoded under one value. The tile is then
 emitted: a DRAM WRITE and its beats, one compressed sector a cycle, and a
 completion that carries the new state once the WRITE has been granted. A
 constant tile sends only the completion.
@@ -435,6 +441,7 @@ Port                   Dir  Width  Function
 ``mt_last``            in   1
 ``clear_value``        in   256    8 x 32, value k at [32k+31:32k]
 ``clear_enable``       in   8
+``encode_disable``     in   2      bit 0 bars D2, bit 1 bars D4
 ``scan_en``            in   1      opens the packer clock gates
 ``cmd_valid``          out  1      write command to the arbiter
 ``cmd_ready``          in   1      granted
