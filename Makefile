@@ -78,6 +78,7 @@ include scripts/checks.mk
 include scripts/sizing.mk
 include flow/eco.mk
 include scripts/views.mk
+include eco/source.mk
 
 # The platform sets its own list of barred cells, so the flow's list goes on
 # the command line, where it wins.
