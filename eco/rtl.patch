@@ -1,0 +1,115 @@
+--- a/rtl/cmc_cfg.sv
++++ b/rtl/cmc_cfg.sv
+@@ -1,5 +1,5 @@
+ // ===========================================================================
+-// cmc_cfg.sv : clear values, enables and metadata base
++// cmc_cfg.sv : clear values, enables, metadata base and encode disables
+ // ===========================================================================
+ 
+ module cmc_cfg (
+@@ -12,16 +12,19 @@
+ 
+     output logic [255:0] clear_value,
+     output logic [7:0]   clear_enable,
+-    output logic [31:0]  meta_base
++    output logic [31:0]  meta_base,
++    output logic [1:0]   encode_disable
+ );
+ 
+     localparam logic [3:0] INDEX_ENABLE = 4'd8;
+     localparam logic [3:0] INDEX_BASE   = 4'd9;
++    localparam logic [3:0] INDEX_ENCODE = 4'd10;
+ 
+     logic [31:0] clear_register [8];
+     logic [7:0]  enable_register;
+     logic [7:0]  locked;
+     logic [31:0] base_register;
++    logic [1:0]  disable_register;
+ 
+     // Clear values
+     // A value is locked from the first cycle its enable bit is set, so tiles
+@@ -60,7 +63,17 @@
+         end
+     end
+ 
+-    assign clear_enable = enable_register;
+-    assign meta_base    = base_register;
++    // Encode disables
++    always_ff @(posedge clk) begin
++        if (reset) begin
++            disable_register <= 2'd0;
++        end else if (write && (index == INDEX_ENCODE)) begin
++            disable_register <= value[1:0];
++        end
++    end
++
++    assign clear_enable   = enable_register;
++    assign meta_base      = base_register;
++    assign encode_disable = disable_register;
+ 
+ endmodule
+--- a/rtl/cmc.sv
++++ b/rtl/cmc.sv
+@@ -107,6 +107,7 @@
+     logic [255:0]     clear_value;
+     logic [7:0]       clear_enable;
+     logic [31:0]      meta_base;
++    logic [1:0]       encode_disable;
+ 
+     // Banks
+     logic [1:0]       bank_init_done;
+@@ -293,14 +294,15 @@
+     );
+ 
+     cmc_cfg u_cfg (
+-        .clk          (clk),
+-        .reset        (reset_cfg),
+-        .write        (cfg_write),
+-        .index        (cfg_index),
+-        .value        (cfg_value),
+-        .clear_value  (clear_value),
+-        .clear_enable (clear_enable),
+-        .meta_base    (meta_base)
++        .clk            (clk),
++        .reset          (reset_cfg),
++        .write          (cfg_write),
++        .index          (cfg_index),
++        .value          (cfg_value),
++        .clear_value    (clear_value),
++        .clear_enable   (clear_enable),
++        .meta_base      (meta_base),
++        .encode_disable (encode_disable)
+     );
+ 
+     // =======================================================================
+@@ -579,6 +581,7 @@
+         .mt_last        (mt_last),
+         .clear_value    (clear_value),
+         .clear_enable   (clear_enable),
++        .encode_disable (encode_disable),
+         .cmd_valid      (pk_cmd_valid),
+         .cmd_ready      (pk_cmd_ready),
+         .cmd            (pk_cmd),
+--- a/rtl/cmc_packer.sv
++++ b/rtl/cmc_packer.sv
+@@ -28,6 +28,7 @@
+ 
+     input  logic [255:0] clear_value,
+     input  logic [7:0]   clear_enable,
++    input  logic [1:0]   encode_disable,
+ 
+     output logic         cmd_valid,
+     input  logic         cmd_ready,
+@@ -373,10 +374,10 @@
+         if (all_equal && (clear_match != 8'd0)) begin
+             decided_format = FORMAT_CONSTANT;
+             decided_state  = {1'b0, bit_index(clear_first)} + 4'd1;
+-        end else if (fits_d2) begin
++        end else if (fits_d2 && !encode_disable[0]) begin
+             decided_format = FORMAT_D2;
+             decided_state  = STATE_D2;
+-        end else if (fits_d4) begin
++        end else if (fits_d4 && !encode_disable[1]) begin
+             decided_format = FORMAT_D4;
+             decided_state  = STATE_D4;
+         end else begin
