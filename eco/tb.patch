@@ -166,7 +166,38 @@
          if (unknown_rows != 0) fail("bench: merge into a tile with unknown rows");
          if (ref_slot.exists(tile))
            for (int r = stored_sectors(new_state); r < ref_slot_sectors[tile]; r++) ref_unknown[{tile, 3'(r)}] = 1;
-@@ -1173,7 +1193,7 @@
+@@ -1075,6 +1095,30 @@
+       return -1;
+     endfunction
+ 
++    // The data WRITE of a tile logged from mark on, against the format the
++    // tile must be stored in. A constant tile has none.
++    function void check_tile_write(string label, int mark, bit [39:0] tile, bit [3:0] state);
++      tile_t image = pack_tile(logical(tile), state);
++      int found = 0;
++      require_state(tile, state, label);
++      for (int i = mark; i < command_log.size(); i++) begin
++        int slot = command_log[i] % SLOTS;
++        bit [47:0] word = {command_op[slot], command_length[slot], command_address[slot]};
++        if (command_meta[slot] || command_op[slot] == DRAM_READ || command_address[slot][42:3] != tile) continue;
++        found++;
++        if (word != {DRAM_WRITE, 3'(stored_sectors(state) - 1), tile, 3'd0}) begin
++          fail($sformatf("%s: tile %h in state %0d written by %h", label, tile, state, word));
++          continue;
++        end
++        for (int j = 0; j < command_need[slot]; j++)
++          if (command_data[slot][j] != image[256*j +: 256])
++            fail($sformatf("%s: beat %0d of command %h is %h, expected %h", label, j, word, command_data[slot][j],
++                           image[256*j +: 256]));
++      end
++      if (found != (stored_sectors(state) > 0 ? 1 : 0))
++        fail($sformatf("%s: tile %h in state %0d took %0d DRAM writes", label, tile, state, found));
++    endfunction
++
+     // data commands of one kind logged from mark on that touch a tile
+     function int commands_to(int mark, bit [39:0] tile, bit [1:0] op);
+       int count = 0;
+@@ -1173,7 +1217,7 @@
            rows = 8'(rand_range(1, 254));
            bytes = '1;
          end
@@ -175,3 +206,300 @@
            bytes = '1;
          if (ref_ambiguous(tile, rows, bytes, data)) void'(push_read(tile, random_rows()));
          if (is_write) begin
+--- a/tb/cmc_tb.sv
++++ b/tb/cmc_tb.sv
+@@ -140,20 +140,14 @@
+   // Run: workload
+   // ==========================================================================
+ 
+-  task automatic run_workload();
++  // Full-tile writes, tile reads and single-sector reads, each measured at
++  // l2_wdata or l2_rdata, with encode_disable left at its reset value (value
++  // below 0) or written first.
++  task automatic workload_round(int trip, int value, output real write_rate, output real tile_rate, output real sector_rate);
+     bit [39:0] written [$];
+-    int first, trip, held;
+-    real write_rate, tile_rate, sector_rate, read_rate;
+-    if (!$value$plusargs("round_trip=%d", trip)) trip = 128;
+-    start_run(40000, 16);
+-    model.dram_settings(16, 16, 100, 100, 100, 1);
+-
+-    void'(model.push_config(0, 32'h0000_0000));
+-    void'(model.push_config(1, 32'hFF33_6699));
+-    void'(model.push_config(8, 32'h03));
+-    for (int line = 0; line < 16; line++) void'(model.push_read(model.tile_at(line, 9 * line, line % 2, 0), 8'h01));
+-    wait_quiet("workload warm-up");
+-    model.dram_settings(trip, trip, 100, 100, 100, 1);
++    int first, held;
++    string label = value < 0 ? "workload" : $sformatf("workload, encode_disable %0d", value);
++    if (value >= 0) void'(model.push_config(10, 32'(value)));
+ 
+     // full tiles of every format into 8 cached lines
+     first = model.wdata_cycles.size();
+@@ -163,16 +157,16 @@
+       void'(model.push_write_tile(tile, 8'hFF, model.make_tile(i % 4, model.cfg_clear[32 * (i / 4 % 2) +: 32])));
+       written.push_back(tile);
+     end
+-    wait_quiet("workload writes");
++    wait_quiet($sformatf("%s writes", label));
+     write_rate = model.rate(1, first + 128, first + 1024 - 128);
+ 
+     // tile reads in another order
+     first = model.rdata_cycles.size();
+     held = model.rdata_held_cycles;
+     for (int i = 0; i < 128; i++) void'(model.push_read(written[(i * 37) % 128], 8'hFF));
+-    wait_quiet("workload tile reads");
++    wait_quiet($sformatf("%s tile reads", label));
+     tile_rate = model.rate(0, first + 128, first + 1024 - 128);
+-    $display("workload: dram_rdata held by dram_rdata_ready in %0d cycles of the tile reads", model.rdata_held_cycles - held);
++    $display("%s: dram_rdata held by dram_rdata_ready in %0d cycles of the tile reads", label, model.rdata_held_cycles - held);
+ 
+     // single-sector reads of uncompressed tiles in 8 more lines
+     first = model.rdata_cycles.size();
+@@ -181,20 +175,53 @@
+       int line = 8 + model.rand_below(8);
+       void'(model.push_read(model.tile_at(line, 9 * line, line % 2, model.rand_below(16)), 8'(1 << model.rand_below(8))));
+     end
+-    wait_quiet("workload sector reads");
+-    $display("workload: dram_rdata held by dram_rdata_ready in %0d cycles of the sector reads", model.rdata_held_cycles - held);
++    wait_quiet($sformatf("%s sector reads", label));
++    $display("%s: dram_rdata held by dram_rdata_ready in %0d cycles of the sector reads", label, model.rdata_held_cycles - held);
+     sector_rate = model.rate(0, first + 192, first + 768 - 64);
+ 
+-    flush_and_check("workload");
+-    read_rate = tile_rate < sector_rate ? tile_rate : sector_rate;
+-    $display("workload: full tiles %0.3f sectors a cycle, tile reads %0.3f, single-sector reads %0.3f, at most %0d tile reads open",
+-             write_rate, tile_rate, sector_rate, model.most_tile_reads);
+-    $display("FIGURE write_sectors_per_cycle %0.3f", write_rate);
+-    $display("FIGURE read_sectors_per_cycle %0.3f", read_rate);
++    flush_and_check(label);
++    $display("%s: full tiles %0.3f sectors a cycle, tile reads %0.3f, single-sector reads %0.3f, at most %0d tile reads open",
++             label, write_rate, tile_rate, sector_rate, model.most_tile_reads);
++    if (write_rate < 1.0) model.fail($sformatf("%s: full-tile writes sustain %0.3f sectors a cycle, below 1.0", label, write_rate));
++    if (tile_rate < 1.0) model.fail($sformatf("%s: tile reads return %0.3f sectors a cycle, below 1.0", label, tile_rate));
++    if (sector_rate < 1.0)
++      model.fail($sformatf("%s: single-sector reads return %0.3f sectors a cycle, below 1.0", label, sector_rate));
++  endtask
++
++  // +encode_disable=123 repeats the rounds with each digit written to the
++  // register in turn, and the figures give the slowest round.
++  task automatic run_workload();
++    string values;
++    int trip;
++    real write_rate, read_rate, tile_rate, sector_rate;
++    real write_least = 1.0e9;
++    real read_least = 1.0e9;
++    if (!$value$plusargs("round_trip=%d", trip)) trip = 128;
++    if (!$value$plusargs("encode_disable=%s", values)) values = "";
++    start_run(40000 + 16000 * values.len(), 16);
++    model.dram_settings(16, 16, 100, 100, 100, 1);
++
++    void'(model.push_config(0, 32'h0000_0000));
++    void'(model.push_config(1, 32'hFF33_6699));
++    void'(model.push_config(8, 32'h03));
++    for (int line = 0; line < 16; line++) void'(model.push_read(model.tile_at(line, 9 * line, line % 2, 0), 8'h01));
++    wait_quiet("workload warm-up");
++    model.dram_settings(trip, trip, 100, 100, 100, 1);
++
++    for (int round = 0; round < (values.len() > 0 ? values.len() : 1); round++) begin
++      int value = -1;
++      if (values.len() > 0) begin
++        value = int'(values[round]) - int'("0");
++        if (value < 0 || value > 3) model.fail($sformatf("encode_disable value %s is not a digit from 0 to 3", values));
++      end
++      workload_round(trip, value, write_rate, tile_rate, sector_rate);
++      read_rate = tile_rate < sector_rate ? tile_rate : sector_rate;
++      if (write_rate < write_least) write_least = write_rate;
++      if (read_rate < read_least) read_least = read_rate;
++    end
++    $display("FIGURE write_sectors_per_cycle %0.3f", write_least);
++    $display("FIGURE read_sectors_per_cycle %0.3f", read_least);
+     $display("FIGURE cycles %0d", model.cycle);
+-    if (write_rate < 1.0) model.fail($sformatf("full-tile writes sustain %0.3f sectors a cycle, below 1.0", write_rate));
+-    if (tile_rate < 1.0) model.fail($sformatf("tile reads return %0.3f sectors a cycle, below 1.0", tile_rate));
+-    if (sector_rate < 1.0) model.fail($sformatf("single-sector reads return %0.3f sectors a cycle, below 1.0", sector_rate));
+   endtask
+ 
+   // ==========================================================================
+@@ -844,6 +871,173 @@
+   endtask
+ 
+   // ==========================================================================
++  // Run: encoding disable register
++  // ==========================================================================
++
++  // State that a D2, a D4 and an uncompressed tile take under each value of
++  // encode_disable, as the encoding order gives it.
++  localparam bit [3:0] DISABLED_STATE [4][3] = '{
++    '{STATE_D2,  STATE_D4,  STATE_RAW},
++    '{STATE_D4,  STATE_D4,  STATE_RAW},
++    '{STATE_D2,  STATE_RAW, STATE_RAW},
++    '{STATE_RAW, STATE_RAW, STATE_RAW}};
++  localparam int TILE_KINDS [3] = '{KIND_D2, KIND_D4, KIND_RAW};
++
++  function automatic bit [39:0] round_tile(int round, int index);
++    return model.tile_at(130 + round, 44 + round, round % 2, index);
++  endfunction
++
++  // Written on an idle block, where a write-back would stand out.
++  task automatic write_encode_disable(bit [31:0] value);
++    int mark;
++    wait_quiet("ahead of encode_disable");
++    mark = model.command_log.size();
++    void'(model.push_config(10, value));
++    wait_quiet("encode_disable");
++    model.require(model.command_log.size() == mark,
++                  $sformatf("CONFIG of encode_disable to %h sent %0d DRAM commands", value, model.command_log.size() - mark));
++  endtask
++
++  // Tiles 0 to 5 take the three kinds twice, back to back, so that each kind
++  // meets both packer buffers. Tile 6 is the clear value, tile 7 a flat tile
++  // of another pixel.
++  task automatic encode_round(string label, int round, bit [1:0] value, bit [31:0] clear);
++    int mark = model.command_log.size();
++    for (int i = 0; i < 6; i++) void'(model.push_write_tile(round_tile(round, i), 8'hFF, model.make_tile(TILE_KINDS[i % 3], 0)));
++    void'(model.push_write_tile(round_tile(round, 6), 8'hFF, constant_tile(clear)));
++    void'(model.push_write_tile(round_tile(round, 7), 8'hFF, constant_tile(clear ^ 32'h0001_0000)));
++    wait_quiet(label);
++    for (int i = 0; i < 6; i++) model.check_tile_write(label, mark, round_tile(round, i), DISABLED_STATE[value][i % 3]);
++    model.check_tile_write(label, mark, round_tile(round, 6), 4'd1);
++    model.check_tile_write(label, mark, round_tile(round, 7), DISABLED_STATE[value][0]);
++    for (int i = 0; i < 8; i++) read_commands(round_tile(round, i), 8'hFF);
++    read_commands(round_tile(round, 3), 8'h30);
++    read_commands(round_tile(round, 4), 8'h0C);
++  endtask
++
++  // A partial write on an idle block: one READ of the old sectors unless
++  // the tile is constant, and the merged tile stored in the given state.
++  task automatic encode_merge(string label, bit [39:0] tile, bit [7:0] rows, bit [31:0] bytes, int kind, bit [3:0] state);
++    int mark = model.command_log.size();
++    int reads, start;
++    bit constant = model.is_constant(model.state_of(tile));
++    tile_t data = model.near_tile(model.logical(tile), kind, 0);
++    if (rows == 8'hFF) model.fail("bench: encode_merge takes a partial write");
++    if ($countones(rows) == 1) begin
++      int row = 0;
++      while (!rows[row]) row++;
++      void'(model.push_write(tile, row, bytes, data[256*row +: 256]));
++    end else begin
++      void'(model.push_write_tile(tile, rows, data));
++    end
++
++    // A merge on an idle block is longer than the quiet spell of wait_quiet
++    // from its old data to its WRITE, so the WRITE is waited for.
++    start = model.cycle;
++    while (model.commands_to(mark, tile, DRAM_WRITE) == 0 && model.cycle - start < 2000) @(posedge clk);
++    wait_quiet(label);
++    reads = model.commands_to(mark, tile, DRAM_READ);
++    if (reads != (constant ? 0 : 1)) model.fail($sformatf("%s: %0d READs of the old tile", label, reads));
++    model.check_tile_write(label, mark, tile, state);
++    read_commands(tile, 8'hFF);
++  endtask
++
++  task automatic run_encode();
++    bit [31:0] clear = 32'h2B2B_2B2B;
++    bit [39:0] early [4];
++    bit [39:0] late [4];
++    int mark;
++    tile_t data;
++    start_run(60000, 16);
++    model.dram_settings(40, 40, 100, 100, 100, 1);
++    void'(model.push_config(0, clear));
++    void'(model.push_config(8, 32'h01));
++
++    // every value, zero from reset first, junk in bits 31:2
++    encode_round("encode_disable 0 from reset", 0, 2'd0, clear);
++    for (int value = 1; value < 4; value++) begin
++      write_encode_disable({30'(model.rand64()) | 30'h1, 2'(value)});
++      encode_round($sformatf("encode_disable %0d", value), value, 2'(value), clear);
++    end
++
++    // tiles stored before the changes keep expanding as they were encoded
++    for (int round = 0; round < 3; round++)
++      for (int i = 0; i < 8; i++) read_commands(round_tile(round, i), model.random_rows());
++    model.require_state(round_tile(0, 0), STATE_D2, "D2 tile stored under 0, after 3");
++    model.require_state(round_tile(0, 1), STATE_D4, "D4 tile stored under 0, after 3");
++
++    // bits 31:2 set, then other registers written around it
++    write_encode_disable(32'hFFFF_FFFC);
++    encode_round("encode_disable 0 with bits 31:2 set", 4, 2'd0, clear);
++    write_encode_disable(32'h0000_0002);
++    for (int index = 11; index < 16; index++) void'(model.push_config(index, '1));
++    void'(model.push_config(8, 32'h0000_0001));
++    void'(model.push_config(2, 32'h0000_0001));
++    encode_round("encode_disable 2 behind writes of other registers", 5, 2'd2, clear);
++
++    // CONFIG in mid-traffic. The writes ahead of it, the last with late
++    // data, and a merge whose data comes late keep the old value. The
++    // writes behind it, data queued early, take the new one.
++    write_encode_disable(0);
++    for (int i = 0; i < 4; i++) begin
++      early[i] = model.tile_at(140, 50, 0, i);
++      late[i] = model.tile_at(140, 50, 0, 8 + i);
++    end
++    mark = model.command_log.size();
++    for (int i = 0; i < 3; i++) void'(model.push_write_tile(early[i], 8'hFF, model.make_tile(KIND_D2, 0)));
++    model.beat_lag = 80;
++    void'(model.push_write_tile(early[3], 8'hFF, model.make_tile(KIND_D2, 0)));
++    data = model.near_tile(model.logical(round_tile(0, 0)), KIND_D2, 0);
++    void'(model.push_write(round_tile(0, 0), 5, '1, data[256*5 +: 256]));
++    model.beat_lag = -1;
++    void'(model.push_read(round_tile(0, 1), 8'hFF));
++    void'(model.push_config(10, 32'h1));
++    for (int i = 0; i < 2; i++) void'(model.push_write_tile(late[i], 8'hFF, model.make_tile(KIND_D2, 0)));
++    data = model.near_tile(model.logical(round_tile(0, 3)), KIND_D2, 0);
++    void'(model.push_write(round_tile(0, 3), 2, 32'h0F0F_F0F0, data[256*2 +: 256]));
++    void'(model.push_read(round_tile(0, 0), 8'hFF));
++    void'(model.push_read(round_tile(0, 3), 8'h81));
++    void'(model.push_config(10, 32'h2));
++    void'(model.push_write_tile(late[2], 8'hFF, model.make_tile(KIND_D4, 0)));
++    void'(model.push_config(10, 32'h3));
++    void'(model.push_write_tile(late[3], 8'hFF, model.make_tile(KIND_D2, 0)));
++    wait_quiet("CONFIG in mid-traffic");
++    for (int i = 0; i < 4; i++) model.check_tile_write("write ahead of the CONFIG", mark, early[i], STATE_D2);
++    model.check_tile_write("merge ahead of the CONFIG", mark, round_tile(0, 0), STATE_D2);
++    for (int i = 0; i < 2; i++) model.check_tile_write("write behind CONFIG 1", mark, late[i], STATE_D4);
++    model.check_tile_write("merge behind CONFIG 1", mark, round_tile(0, 3), STATE_D4);
++    model.check_tile_write("D4 tile behind CONFIG 2", mark, late[2], STATE_RAW);
++    model.check_tile_write("D2 tile behind CONFIG 3", mark, late[3], STATE_RAW);
++    for (int i = 0; i < 4; i++) begin
++      read_commands(early[i], 8'hFF);
++      read_commands(late[i], 8'hFF);
++    end
++
++    // merges into compressed tiles, encoded again under the value in force
++    write_encode_disable(1);
++    encode_merge("merge into D2 with D2 disabled", round_tile(4, 0), 8'h02, '1, KIND_D2, STATE_D4);
++    encode_merge("partial tile into D2 with D2 disabled", round_tile(4, 3), 8'h0F, '1, KIND_D2, STATE_D4);
++    encode_merge("merge into a constant with D2 disabled", round_tile(4, 6), 8'h40, 32'h00FF_FF00, KIND_D2, STATE_D4);
++    write_encode_disable(3);
++    encode_merge("merge into D2 with both disabled", round_tile(4, 7), 8'h80, 32'hF000_000F, KIND_D2, STATE_RAW);
++    write_encode_disable(2);
++    encode_merge("merge into D2 with D4 disabled", round_tile(5, 0), 8'h10, '1, KIND_D2, STATE_D2);
++    encode_merge("merge into D4 with D4 disabled", round_tile(4, 1), 8'h24, '1, KIND_D4, STATE_RAW);
++    flush_and_check("encode_disable");
++
++    // a reset clears the register
++    write_encode_disable(3);
++    encode_round("encode_disable 3 ahead of a reset", 6, 2'd3, clear);
++    apply_reset(12, 1);
++    model.dram_settings(40, 40, 100, 100, 100, 1);
++    void'(model.push_config(0, clear));
++    void'(model.push_config(8, 32'h01));
++    encode_round("encode_disable 0 after a reset", 7, 2'd0, clear);
++    flush_and_check("encode_disable after a reset");
++    $display("FIGURE cycles %0d", model.cycle);
++  endtask
++
++  // ==========================================================================
+   // Run: random traffic
+   // ==========================================================================
+ 
+@@ -903,6 +1097,7 @@
+           "review":       run_review();
+           "merge":        run_merge();
+           "random":       run_random();
++          "encode":       run_encode();
+           default:        model.fail($sformatf("no run named %s", name));
+         endcase
+         model.finish_run();
