@@ -54,7 +54,9 @@
       "+test=review",
       "+test=merge",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=encode",
+      "+test=workload +encode_disable=123"
     ]
   },
   "spec": "doc/spec.rst",
