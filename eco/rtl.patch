@@ -113,3 +113,46 @@
              decided_format = FORMAT_D4;
              decided_state  = STATE_D4;
          end else begin
+--- a/rtl/cmc_sector_queue.sv
++++ b/rtl/cmc_sector_queue.sv
+@@ -2,7 +2,9 @@
+ // cmc_sector_queue.sv : sector queue control around a 64x256 macro
+ // ===========================================================================
+ 
+-module cmc_sector_queue (
++module cmc_sector_queue #(
++    parameter bit FLOP_BEHIND_READ = 1'b0
++) (
+     input  logic         clk,
+     input  logic         reset,
+     input  logic         scan_en,
+@@ -65,8 +67,15 @@
+     assign flop_move   = (flop_count != 3'd0) && (out_kept != 2'd2);
+     assign out_settled = out_kept + {1'b0, flop_move} + {1'b0, read_pending};
+ 
++    // With FLOP_BEHIND_READ set, a beat that comes in as the last macro
++    // read lands goes to the empty flop stage. In the macro it would block
++    // the reads of the beats behind it, and the output would run dry.
++    logic flop_open;
++
++    assign flop_open = FLOP_BEHIND_READ ? (macro_unread == 7'd0) : !macro_held;
++
+     assign arrive_out   = in_valid && !macro_held && (flop_count == 3'd0) && (out_kept != 2'd2);
+-    assign arrive_flop  = in_valid && !macro_held && !arrive_out && !((flop_count == 3'd4) && !flop_move);
++    assign arrive_flop  = in_valid && flop_open && !arrive_out && !((flop_count == 3'd4) && !flop_move);
+     assign arrive_macro = in_valid && !arrive_out && !arrive_flop;
+ 
+     // A read lands two edges later, so it goes only when the output FIFO
+--- a/rtl/cmc_rq.sv
++++ b/rtl/cmc_rq.sv
+@@ -31,7 +31,9 @@
+         .rdata (ram_rdata)
+     );
+ 
+-    cmc_sector_queue u_queue (
++    cmc_sector_queue #(
++        .FLOP_BEHIND_READ (1'b1)
++    ) u_queue (
+         .clk                (clk),
+         .reset              (reset),
+         .scan_en            (scan_en),
