@@ -330,6 +330,13 @@ waited for an empty macro would leave the expander without a sector for up
 to two cycles after each drain, which tile reads of mixed formats meet
 often.
 
+Unlike the write queue, ``cmc_rq`` writes a beat to its flop stage and not
+to the macro when the beat arrives in the cycle the last macro read lands.
+While the expander takes a sector only every other cycle (D4 tiles), that
+read goes out a cycle late. A beat written to the macro then would hold off
+the macro reads until the burst ends, because writes take the single macro
+port first, and the expander would wait two to four cycles for a sector.
+
 The expander takes descriptors in order. For an uncompressed tile it passes
 the requested sectors and drops the others of the READ. For D2 and D4 it
 expands each compressed sector into the rows it holds and sends those that
