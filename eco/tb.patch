@@ -321,7 +321,63 @@
    endtask
  
    // ==========================================================================
-@@ -844,6 +871,173 @@
+@@ -567,6 +594,55 @@
+     for (int i = 0; i < 6; i++) void'(model.push_read(early[i], 8'hFF));
+     for (int i = 0; i < 6; i++) void'(model.push_read(model.tile_at(52, 100 + i, i % 2, 2 * i + 1), 8'hFF));
+     flush_and_check("metadata base back");
++
++    // every clear value locked by its own enable, after a reset
++    apply_reset(16, 1);
++    model.dram_settings(40, 40, 100, 100, 100, 1);
++    clear_value_locks();
++  endtask
++
++  // Each value takes a junk write and then its own value before its enable,
++  // while the values below it are already locked. A lock that is set early,
++  // set by another bit or kept over the reset turns the constant tile of the
++  // value into D2. A write while it is enabled and one after its enable bit
++  // is cleared must both be ignored.
++  task automatic clear_value_locks();
++    bit [31:0] kept [8];
++    bit [31:0] ignored [8];
++    bit [39:0] tiles [8][4];
++    int mark;
++    for (int k = 0; k < 8; k++) begin
++      kept[k] = 32'h9E37_79B9 * 32'(k + 1);
++      ignored[k] = ~kept[k];
++      for (int i = 0; i < 4; i++) tiles[k][i] = model.tile_at(60, 120 + k, k % 2, i);
++      void'(model.push_config(k, ignored[k]));
++    end
++
++    mark = model.command_log.size();
++    for (int k = 0; k < 8; k++) begin
++      void'(model.push_config(k, kept[k]));
++      void'(model.push_config(8, 32'(1 << k)));
++      void'(model.push_write_tile(tiles[k][0], 8'hFF, constant_tile(kept[k])));
++      void'(model.push_config(k, ignored[k]));
++      void'(model.push_write_tile(tiles[k][1], 8'hFF, constant_tile(ignored[k])));
++      void'(model.push_config(8, 32'h00));
++      void'(model.push_config(k, ignored[k]));
++      void'(model.push_config(8, 32'(1 << k)));
++      void'(model.push_write_tile(tiles[k][2], 8'hFF, constant_tile(kept[k])));
++      void'(model.push_write_tile(tiles[k][3], 8'hFF, constant_tile(ignored[k])));
++      void'(model.push_read(tiles[k][0], 8'hFF));
++    end
++    wait_quiet("clear-value locks");
++
++    for (int k = 0; k < 8; k++) begin
++      string label = $sformatf("clear value %0d", k);
++      model.check_tile_write($sformatf("%s written before its enable", label), mark, tiles[k][0], 4'(k + 1));
++      model.check_tile_write($sformatf("%s written while enabled", label), mark, tiles[k][1], STATE_D2);
++      model.check_tile_write($sformatf("%s enabled again", label), mark, tiles[k][2], 4'(k + 1));
++      model.check_tile_write($sformatf("%s written while disabled", label), mark, tiles[k][3], STATE_D2);
++      void'(model.push_read(tiles[k][2], model.random_rows()));
++    end
++    flush_and_check("clear-value locks");
+   endtask
+ 
+   // ==========================================================================
+@@ -844,6 +920,173 @@
    endtask
  
    // ==========================================================================
@@ -495,7 +551,7 @@
    // Run: random traffic
    // ==========================================================================
  
-@@ -903,6 +1097,7 @@
+@@ -903,6 +1146,7 @@
            "review":       run_review();
            "merge":        run_merge();
            "random":       run_random();
