@@ -256,7 +256,7 @@
  
      // single-sector reads of uncompressed tiles in 8 more lines
      first = model.rdata_cycles.size();
-@@ -181,20 +175,53 @@
+@@ -181,20 +175,85 @@
        int line = 8 + model.rand_below(8);
        void'(model.push_read(model.tile_at(line, 9 * line, line % 2, model.rand_below(16)), 8'(1 << model.rand_below(8))));
      end
@@ -281,6 +281,30 @@
 +      model.fail($sformatf("%s: single-sector reads return %0.3f sectors a cycle, below 1.0", label, sector_rate));
 +  endtask
 +
++  // Full tiles stored as D4, read back to back at metadata hits. Every
++  // tile read then needs four DRAM sectors for eight rows, which a mixed
++  // round never asks of the read queue for long.
++  task automatic d4_round(string label, int kind, bit [1:0] value, output real tile_rate);
++    bit [39:0] written [$];
++    int first;
++    void'(model.push_config(10, 32'(value)));
++    for (int i = 0; i < 64; i++) begin
++      bit [39:0] tile = model.tile_at(i / 16, 9 * (i / 16), i / 16 % 2, i % 16);
++      void'(model.push_write_tile(tile, 8'hFF, model.make_tile(kind, 0)));
++      model.require_state(tile, STATE_D4, label);
++      written.push_back(tile);
++    end
++    wait_quiet($sformatf("%s writes", label));
++
++    first = model.rdata_cycles.size();
++    for (int i = 0; i < 64; i++) void'(model.push_read(written[(i * 37) % 64], 8'hFF));
++    wait_quiet($sformatf("%s tile reads", label));
++    tile_rate = model.rate(0, first + 128, first + 512 - 64);
++    flush_and_check(label);
++    $display("%s: tile reads %0.3f sectors a cycle", label, tile_rate);
++    if (tile_rate < 1.0) model.fail($sformatf("%s: tile reads return %0.3f sectors a cycle, below 1.0", label, tile_rate));
++  endtask
++
 +  // +encode_disable=123 repeats the rounds with each digit written to the
 +  // register in turn, and the figures give the slowest round.
 +  task automatic run_workload();
@@ -291,7 +315,7 @@
 +    real read_least = 1.0e9;
 +    if (!$value$plusargs("round_trip=%d", trip)) trip = 128;
 +    if (!$value$plusargs("encode_disable=%s", values)) values = "";
-+    start_run(40000 + 16000 * values.len(), 16);
++    start_run(values.len() > 0 ? 48000 + 16000 * values.len() : 40000, 16);
 +    model.dram_settings(16, 16, 100, 100, 100, 1);
 +
 +    void'(model.push_config(0, 32'h0000_0000));
@@ -300,6 +324,14 @@
 +    for (int line = 0; line < 16; line++) void'(model.push_read(model.tile_at(line, 9 * line, line % 2, 0), 8'h01));
 +    wait_quiet("workload warm-up");
 +    model.dram_settings(trip, trip, 100, 100, 100, 1);
++
++    // D4 tiles alone, ahead of the encode_disable rounds
++    if (values.len() > 0) begin
++      d4_round("D4 tiles", KIND_D4, 2'd0, tile_rate);
++      read_least = tile_rate;
++      d4_round("D2 tiles under encode_disable 1", KIND_D2, 2'd1, tile_rate);
++      if (tile_rate < read_least) read_least = tile_rate;
++    end
 +
 +    for (int round = 0; round < (values.len() > 0 ? values.len() : 1); round++) begin
 +      int value = -1;
@@ -321,7 +353,7 @@
    endtask
  
    // ==========================================================================
-@@ -567,6 +594,55 @@
+@@ -567,6 +626,55 @@
      for (int i = 0; i < 6; i++) void'(model.push_read(early[i], 8'hFF));
      for (int i = 0; i < 6; i++) void'(model.push_read(model.tile_at(52, 100 + i, i % 2, 2 * i + 1), 8'hFF));
      flush_and_check("metadata base back");
@@ -377,7 +409,7 @@
    endtask
  
    // ==========================================================================
-@@ -844,6 +920,173 @@
+@@ -844,6 +952,173 @@
    endtask
  
    // ==========================================================================
@@ -551,7 +583,7 @@
    // Run: random traffic
    // ==========================================================================
  
-@@ -903,6 +1146,7 @@
+@@ -903,6 +1178,7 @@
            "review":       run_review();
            "merge":        run_merge();
            "random":       run_random();
