@@ -79,6 +79,7 @@ include scripts/sizing.mk
 include flow/eco.mk
 include scripts/views.mk
 include eco/source.mk
+include eco/layout.mk
 
 # The platform sets its own list of barred cells, so the flow's list goes on
 # the command line, where it wins.

@@ -1,0 +1,106 @@
+# ===========================================================================
+# layout.mk : functional ECO on a released layout
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Start
+# ---------------------------------------------------------------------------
+# The released database, its constraints and DEF, and the netlist that it
+# was built from. The flow writes the constraints of a finished round as
+# 6_1_fill.sdc, which stands in where no 6_final.sdc lies beside the database.
+ECO_START_ODB    ?= $(TOUCHUP_RESULTS)/6_final.odb
+ECO_START_SDC    ?= $(firstword $(wildcard $(dir $(ECO_START_ODB))6_final.sdc) $(dir $(ECO_START_ODB))6_1_fill.sdc)
+ECO_START_DEF    ?= $(FINAL_DEF)
+ECO_BASE_NETLIST ?= $(SYNTH_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+ECO_BUILD     := build/eco
+ECO_NETLIST   := $(ECO_BUILD)/flow/synth/cmc.v
+ECO_PATCH     := $(ECO_BUILD)/patch.txt
+ECO_VARIANT   := func_eco
+ECO_ROUND     := $(LAYOUT_WORK)/results/asap7/cmc/$(ECO_VARIANT)
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/cmc.def
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/cmc.gds
+
+include tools/eco_tools.mk
+
+.PHONY: eco-synth eco-patch eco-layout eco-signoff eco-frozen eco-checks eco-clock-report eco-check-floorplan
+
+# ---------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ---------------------------------------------------------------------------
+# The release's own synthesis rule, on the patched copy and in a build folder
+# of its own, where that rule alone makes the netlist.
+ifneq ($(SYNTH_NETLIST),$(ECO_NETLIST))
+$(ECO_NETLIST): $(ECO_SOURCE_DIR)/applied FORCE
+	@$(MAKE) --no-print-directory DESIGN_JSON=eco/design.json BUILD_DIR=$(ECO_BUILD)/flow THREADS=$(THREADS) synth
+endif
+
+eco-synth: $(ECO_NETLIST)
+eco-patch: $(ECO_PATCH)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+ECO_LAYOUT_INPUTS = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_PATCH) flow/eco_patch.tcl flow/eco.mk flow/repair_settings.tcl \
+                    flow/final_settings.tcl flow/config.mk
+
+$(ECO_BUILD)/layout.sum: $(ECO_PATCH) FORCE
+	@mkdir -p $(ECO_BUILD)
+	@sha256sum $(ECO_LAYOUT_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The patch round runs as a flow variant of its own, and the flow's final
+# report and GDS merge follow it, as in the release's eco rounds.
+$(ECO_FINAL_GDS): $(ECO_BUILD)/layout.sum
+	@mkdir -p $(ECO_ROUND) $(ECO_FINAL_DIR)
+	rm -f $(ECO_ROUND)/6_1_fill.odb $(ECO_ROUND)/6_final.*
+	cp $(ECO_START_ODB) $(ECO_ROUND)/6_0_eco_source.odb
+	cp $(ECO_START_SDC) $(ECO_ROUND)/6_0_eco_source.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH) \
+	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=7_eco_patch > $(ECO_BUILD)/eco_patch.log 2>&1
+	@test -s $(ECO_ROUND)/6_1_fill.odb || { tail -20 $(ECO_BUILD)/eco_patch.log; echo "the patch round wrote no database"; exit 1; }
+	@grep 'FLW-09[67]\|DRT-0199\|Number of violations' $(ECO_BUILD)/eco_patch.log | tail -30
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report > $(ECO_BUILD)/final_report.log 2>&1
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-gds > $(ECO_BUILD)/gds.log 2>&1
+	cp $(ECO_ROUND)/6_final.def $(ECO_FINAL_DEF)
+	cp $(ECO_ROUND)/6_final.gds $@
+
+$(ECO_FINAL_DEF): $(ECO_FINAL_GDS)
+
+eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+ECO_SIGNOFF = signoff run signoff/cmc_eco.toml -D start_def=$(ECO_START_DEF)
+
+eco-signoff: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_NETLIST)
+	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --out build/signoff/eco
+
+# The frozen figures, equivalence and placement alone, in minutes.
+eco-frozen: $(ECO_FINAL_DEF) $(ECO_NETLIST)
+	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --only frozen,equiv,placement --out build/signoff/eco-frozen
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+# The checks of scripts/checks.mk read the layout named by CHECK_DEF, and the
+# four-state run reads the RTL of DESIGN_JSON, here the patched copy. The
+# clock report and the floorplan check name their layout themselves.
+ECO_CHECKS = bus-plan slvt-share utilization latency scan-shift four-state
+
+eco-clock-report: $(ECO_FINAL_DEF)
+	$(call clock_report_all,$(ECO_FINAL_DEF),extract,eco)
+
+eco-check-floorplan: $(ECO_FINAL_DEF)
+	$(call CHECK_FLOORPLAN,$(ECO_FINAL_DEF))
+
+eco-checks: $(ECO_FINAL_DEF) eco-source
+	@status=0; \
+	$(MAKE) --no-print-directory -k CHECK_DEF=$(ECO_FINAL_DEF) DESIGN_JSON=eco/design.json $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-clock-report eco-check-floorplan || status=1; \
+	exit $$status

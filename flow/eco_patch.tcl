@@ -1,0 +1,423 @@
+# ===========================================================================
+# eco_patch.tcl : functional gate patch on the routed database
+# ===========================================================================
+# No cell of the start database is moved, resized or removed. Cells that the
+# new netlist drops stay in place with their inputs wired and their outputs
+# open, and the fill around the new cells is placed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_source.odb 6_0_eco_source.sdc
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/repair_settings.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Patch
+# ---------------------------------------------------------------------------
+set new_cells {}
+set new_nets {}
+set connections {}
+set dead_cells {}
+set drivers {}
+set file [open $::env(ECO_PATCH)]
+while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    switch [lindex $line 0] {
+        cell    { dict set new_cells [lindex $line 1] [lindex $line 2] }
+        net     { lappend new_nets [lindex $line 1] }
+        connect { lappend connections [lrange $line 1 3] }
+        dead    { lappend dead_cells [lindex $line 1] }
+        driver  { dict set drivers [lindex $line 1] [lrange $line 2 end] }
+        default { utl::error FLW 961 "unknown patch line: $line" }
+    }
+}
+close $file
+utl::info FLW 962 "patch: [dict size $new_cells] cells, [llength $new_nets] nets,\
+    [llength $connections] pin connections, [llength $dead_cells] dead cells"
+
+foreach name [dict keys $new_cells] {
+    if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 963 "the start database already holds a cell $name"
+    }
+}
+foreach name $new_nets {
+    if {[$block findNet $name] ne "NULL"} {
+        utl::error FLW 964 "the start database already holds a net $name"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Start state
+# ---------------------------------------------------------------------------
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
+
+set before {}
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [$inst getName]]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set wiring {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set wiring [$net getName] [net_pins $net]
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Nets the layout lacks
+# ---------------------------------------------------------------------------
+# Repair in the release flow renamed or rebuilt some gates of the synthesized
+# netlist. A net of the patch that the layout lacks is driven by a copy of
+# the released gate, made from the nets that the layout still has.
+set added_cells {}
+
+proc layout_net {name} {
+    global block db drivers added_cells
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        return $net
+    }
+    if {![dict exists $drivers $name]} {
+        utl::error FLW 965 "net $name is neither in the layout nor driven by a released gate of the patch"
+    }
+    lassign [dict get $drivers $name] gate master_name output inputs
+    set copy [odb::dbInst_create $block [$db findMaster $master_name] "eco_copy_$gate"]
+    lappend added_cells $copy
+    set net [odb::dbNet_create $block $name]
+    [$copy findITerm $output] connect $net
+    foreach input $inputs {
+        lassign $input pin input_net
+        [$copy findITerm $pin] connect [layout_net $input_net]
+    }
+    utl::info FLW 966 "net $name made again by a copy of $gate ($master_name)"
+    return $net
+}
+
+# ---------------------------------------------------------------------------
+# New cells and connections
+# ---------------------------------------------------------------------------
+# New flops become their scan twins at once, as in the floorplan step.
+set new_flops {}
+foreach name [dict keys $new_cells] {
+    set master_name [dict get $new_cells $name]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+        set master_name SDFHx${drive}_ASAP7_75t_${flavour}
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 967 "no cell $master_name for $name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend added_cells $inst
+    if {[string match SDFH* $master_name]} {
+        lappend new_flops $inst
+    }
+}
+foreach name $new_nets {
+    odb::dbNet_create $block $name
+}
+
+# The clock pin of a new flop is joined to a leaf of the tree later.
+set moved_pins 0
+foreach connection $connections {
+    lassign $connection inst_name pin net_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 968 "the patch moves a pin of $inst_name, which the layout lacks"
+    }
+    if {[lsearch -exact $new_flops $inst] >= 0 && $pin eq "CLK"} continue
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect [layout_net $net_name]
+    if {![dict exists $new_cells $inst_name]} {
+        incr moved_pins
+    }
+}
+
+set opened 0
+foreach name $dead_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+            incr opened
+        }
+    }
+}
+utl::info FLW 969 "[llength $added_cells] cells added, $moved_pins pins of kept cells moved,\
+    [llength $dead_cells] dead cells left in place with $opened outputs opened"
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each new cell starts at the mean of the kept cells that it joins, over
+# nets of fewer than 50 pins. Cells joined to new cells alone follow those.
+set targets {}
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $added_cells {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] >= 50} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[lsearch -exact $added_cells $neighbour] >= 0} {
+                    if {![dict exists $targets $neighbour]} continue
+                    lassign [dict get $targets $neighbour] x y
+                } else {
+                    lassign [centre $neighbour] x y
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            dict set targets $inst [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                                         [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+        }
+    }
+}
+foreach inst $added_cells {
+    if {![dict exists $targets $inst]} {
+        utl::error FLW 970 "[$inst getName] joins no placed cell"
+    }
+    lassign [dict get $targets $inst] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Kept cells are locked while the new ones are legalized into free sites.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_cells $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+set largest 0
+foreach inst $added_cells {
+    lassign [dict get $targets $inst] x y
+    set location [$inst getLocation]
+    set step [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    set largest [expr {max($largest, $step)}]
+}
+utl::info FLW 971 "new cells legalized at most [format %.2f [expr {double($largest) / [$block getDbUnitsPerMicron]}]] um from their targets"
+
+# ---------------------------------------------------------------------------
+# Clock
+# ---------------------------------------------------------------------------
+# A leaf is ungated when only buffers and inverters lie between it and the
+# clock port.
+set clock_port_net [[$block findBTerm clk] getNet]
+set leaf_gating {}
+
+proc ungated {net} {
+    global leaf_gating clock_port_net
+    if {[dict exists $leaf_gating [$net getName]]} {
+        return [dict get $leaf_gating [$net getName]]
+    }
+    set current $net
+    set result 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$current eq $clock_port_net} {
+            set result 1
+            break
+        }
+        set driver ""
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} break
+        set current [[$driver findITerm A] getNet]
+        if {$current eq "NULL"} break
+    }
+    dict set leaf_gating [$net getName] $result
+    return $result
+}
+
+set sinks {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0} {
+        lappend sinks $inst
+    }
+}
+
+proc nearest {inst candidates} {
+    lassign [centre $inst] x y
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+        lassign [centre $candidate] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+foreach flop $new_flops {
+    set candidates {}
+    foreach sink $sinks {
+        set leaf [[$sink findITerm CLK] getNet]
+        if {$leaf ne "NULL" && [ungated $leaf]} {
+            lappend candidates $sink
+        }
+    }
+    set sink [nearest $flop $candidates]
+    set leaf [[$sink findITerm CLK] getNet]
+    [$flop findITerm CLK] connect $leaf
+    utl::info FLW 972 "[$flop getName] clocked from leaf [$leaf getName], beside [$sink getName]"
+}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# A new flop joins the chain of the nearest scan flop, just ahead of it, and
+# takes its scan enable from the same branch of the enable's buffer tree.
+foreach flop $new_flops {
+    set successor [nearest $flop $sinks]
+    [$flop findITerm SE] connect [[$successor findITerm SE] getNet]
+    set scan_in [$successor findITerm SI]
+    set chain_net [$scan_in getNet]
+    $scan_in disconnect
+    [$flop findITerm SI] connect $chain_net
+    $scan_in connect [[$flop findITerm QN] getNet]
+    lappend sinks $flop
+    utl::info FLW 973 "[$flop getName] stitched ahead of [$successor getName]"
+}
+
+# ---------------------------------------------------------------------------
+# Timing of the patch
+# ---------------------------------------------------------------------------
+# The patch carries the cells that synthesis chose on its own estimate of
+# the wires. A new gate on a path short of the setup margin takes its SLVT
+# twin, of the same footprint. Repair is not run, because it would size and
+# buffer kept cells too.
+estimate_parasitics -placement
+set margin $::env(ECO_SETUP_MARGIN)
+set faster {}
+foreach inst $added_cells {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} $master_name -> function]} continue
+    if {[string match SDFH* $function] || [string match TIE* $function]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {$output ne "" && [get_property $output slack_max] < $margin} {
+        $inst swapMaster [$db findMaster ${function}_ASAP7_75t_SL]
+        lappend faster [$inst getName]
+    }
+}
+utl::info FLW 976 "[llength $faster] new gates made SLVT: $faster"
+estimate_parasitics -placement
+foreach flop $new_flops {
+    foreach pin {D SI} {
+        set sta_pin [get_pins "[$flop getName]/$pin"]
+        utl::info FLW 977 "[$flop getName]/$pin: setup slack [get_property $sta_pin slack_max],\
+            hold slack [get_property $sta_pin slack_min]"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Touched nets
+# ---------------------------------------------------------------------------
+# Nets that gained or lost a pin, with every net of a new cell
+set touched {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
+    if {![dict exists $wiring $name] || [dict get $wiring $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 974 "[dict size $touched] nets touched by the patch"
+
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Detailed route and fill
+# ---------------------------------------------------------------------------
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+set added 0
+set resized 0
+set moved 0
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER* $name]} continue
+    if {![dict exists $before $name]} {
+        incr added
+        continue
+    }
+    dict set kept $name 1
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+    if {$location ne [$inst getLocation]} {
+        incr moved
+    }
+}
+set removed [expr {[dict size $before] - [dict size $kept]}]
+utl::info FLW 975 "cells: $added added, $removed removed, $resized resized, $moved moved, fill aside"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
