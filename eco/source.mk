@@ -4,7 +4,9 @@
 
 ECO_SOURCE_DIR := build/eco/src
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
-ECO_BASE_FILES := $(DESIGN_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py)
+# The base files are named by folder, since DESIGN_FILES names the patched
+# copy in a run on eco/design.json, which would otherwise remake the copy.
+ECO_BASE_FILES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.py)
 
 # The copy is remade when the content of a patch or a base file changes.
 $(ECO_SOURCE_DIR)/stamp.sum: FORCE

@@ -138,6 +138,10 @@ placed layout. Other targets:
 | `make clock-stages`, `make bus-delays` | stage tables of the clock branches, worst setup endpoints and bus segment paths at SS |
 | `make unit-sizes` | the table of cells of each unit in the block specification |
 | `make equivalence` | equivalence of the synthesized and the placed netlist with the RTL |
+| `make eco-synth`, `eco-patch` | synthesis of the patched RTL copy, and the gate patch against the start's netlist |
+| `make eco-layout` | the functional ECO on the released database `ECO_START_ODB` (with `ECO_START_SDC`, `ECO_START_DEF` and `ECO_BASE_NETLIST`), to `build/eco/final` |
+| `make eco-signoff`, `eco-frozen` | sign-off of the ECO layout with `signoff/cmc_eco.toml`, in full or its frozen, equivalence and placement checks |
+| `make eco-checks` | the own checks on the ECO layout and the patched RTL |
 | `make model` | the two Murphi models (outside CI) |
 | `make test-model` | the reference model's tests |
 
