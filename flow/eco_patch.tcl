@@ -305,18 +305,72 @@ foreach flop $new_flops {
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
-# A new flop joins the chain of the nearest scan flop, just ahead of it, and
-# takes its scan enable from the same branch of the enable's buffer tree.
+# Chains are walked from their scan inputs through cells of one signal input
+# and one output, which the hold repair of the shift paths put there.
+proc single_stage {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        switch [$mterm getIoType] {
+            INPUT  { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
+set chain_flops {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set members {}
+    set pending [list [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend members $inst
+                lappend pending [[$inst findITerm QN] getNet]
+            } elseif {[single_stage [$inst getMaster]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict set chain_flops $chain $members
+}
+utl::info FLW 978 "scan chain lengths: [lmap members [dict values $chain_flops] {llength $members}]"
+
+# A new flop joins a shortest chain, so that lengths still differ by one at
+# most, just ahead of that chain's flop nearest to it. It takes its scan
+# enable from the same branch of the enable's buffer tree.
 foreach flop $new_flops {
-    set successor [nearest $flop $sinks]
+    set shortest [tcl::mathfunc::min {*}[lmap members [dict values $chain_flops] {llength $members}]]
+    set candidates {}
+    dict for {chain members} $chain_flops {
+        if {[llength $members] == $shortest} {
+            lappend candidates {*}$members
+        }
+    }
+    set successor [nearest $flop $candidates]
+    dict for {chain members} $chain_flops {
+        if {[lsearch -exact $members $successor] >= 0} {
+            dict lappend chain_flops $chain $flop
+            break
+        }
+    }
     [$flop findITerm SE] connect [[$successor findITerm SE] getNet]
     set scan_in [$successor findITerm SI]
     set chain_net [$scan_in getNet]
     $scan_in disconnect
     [$flop findITerm SI] connect $chain_net
     $scan_in connect [[$flop findITerm QN] getNet]
-    lappend sinks $flop
-    utl::info FLW 973 "[$flop getName] stitched ahead of [$successor getName]"
+    utl::info FLW 973 "[$flop getName] stitched into chain $chain ahead of [$successor getName]"
 }
 
 # ---------------------------------------------------------------------------
