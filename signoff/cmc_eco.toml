@@ -74,10 +74,10 @@ max    = 32
 
 # The patch round reroutes the nets whose pins change: the 27 new nets and
 # the net of a copied gate, the 36 kept nets that the patch joins or leaves,
-# and for the two flops a clock leaf, a scan enable branch and the chain
-# links (69 on release 1.0). The router also rips up and reroutes neighbours
-# to clear its own markers, up to one for each touched net (43 on release
-# 1.0, for 112 in all).
+# and for the two flops a clock leaf, the scan enable branches and the chain
+# links (70 on release 1.0). The router also rips up and reroutes neighbours
+# to clear its own markers, up to one for each touched net (52 on release
+# 1.0, for 122 in all).
 [[goal]]
 figure = "nets_rerouted"
 max    = 138
