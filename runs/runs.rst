@@ -150,7 +150,7 @@ short record in this folder.
      - 0 beyond a stock block's
      - 53.8
      - ``r11_release``
-   * - 13
+   * - 16
      - encode disable ECO on the release 1.0 database, 29 cells added
      - ECO layout, frozen, equiv and placement passed
      - -2.8 router
@@ -159,7 +159,7 @@ short record in this folder.
      - -
      - 0
      - 53.8
-     - ``r13_eco_prototype``
+     - ``r16_eco_prototype``
 
 2. Sizing runs
 ==============

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r13_eco_prototype.rst : encode disable ECO on the release 1.0 layout
+.. r16_eco_prototype.rst : encode disable ECO on the release 1.0 layout
 .. ===========================================================================
 
 ====================================================
-Run 13: encode disable ECO on the release 1.0 layout
+Run 16: encode disable ECO on the release 1.0 layout
 ====================================================
 
 1. Run
