@@ -150,6 +150,36 @@ short record in this folder.
      - 0 beyond a stock block's
      - 53.8
      - ``r11_release``
+   * - 13
+     - release 1.1 changes without the balance round
+     - full sign-off, all passed but rebuilt
+     - +17.9 sign-off
+     - 0
+     - +11.3 (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.8
+     - ``r13_release_1_1``
+   * - 14
+     - release 1.1 (1cefa79), clean clone, ``--release``
+     - full sign-off, SIGNOFF PASS
+     - +10.9 sign-off
+     - 0
+     - +11.7 (FF)
+     - free tracks on every edge
+     - 0 beyond a stock block's
+     - 53.8
+     - ``r13_release_1_1``
+   * - 15
+     - the same commit, second clean clone, ``--record``
+     - full sign-off, SIGNOFF PASS
+     - +10.9 sign-off
+     - 0
+     - +11.7 (FF)
+     - free tracks on every edge
+     - 0 beyond a stock block's
+     - 53.8
+     - ``r13_release_1_1``
 
 2. Sizing runs
 ==============

@@ -57,36 +57,36 @@ SIGNOFF_ARGS=--record`, gave the same figures, and wrote `runs/signoff.csv`.
 
 ## What is closed and what is open
 
-Release 1.0 (commit ed4de2f) is signed off: sign-off run 11, from a clean
-checkout, gave **SIGNOFF PASS** with `--release` (30 checks passed, the rest
-not applicable), and every own check of `make signoff` passed on the same
-build. The views that it rebuilt equal the committed ones. `signoff/pending`
-is empty.
+Release 1.1 (commit 1cefa79) is signed off: sign-off run 14, from a clean
+checkout, gave **SIGNOFF PASS** with `--release` (30 checks passed), and run
+15, a second clean checkout, gave SIGNOFF PASS with `--record` and wrote
+`runs/signoff.csv`. Both rebuilt the same final DEF (fa71d283), every own
+check passed in both, and every view, GDS and SPEF included, equals the
+checksums in `views/checksums.txt`. The run record is
+`runs/r13_release_1_1.rst`. The table above still gives release 1.0's
+figures; release 1.1's main figures are: setup at SS +10.9 ps, hold at FF
++11.7 ps, clock slew 42.9 ps at TT, insertion 268.8 ps and skew 35.9 ps at
+SS, port register skew 13.6 ps, static drop VDD 1.336% and VSS 0.985%,
+utilization 53.8%, power 142.0 mW (runs 14 and 15).
 
-Closed: every bench run on the RTL, coverage, mutants, gate-level
-simulation, equivalence with the 261 gate clones, structure, crossings,
-setup and hold in both modes at SS, TT and FF with extracted parasitics,
-clock slew and port-register skew, electrical limits, power, static drop,
-DRC, LVS, the size bound, the goals (the fixed outline among them), the
-clock report at SS, TT and FF, the bus plan, the SLVT share, utilization,
-the netlist latencies, the scan shift through all 8 chains, the four-state
-run, and the hand-off views with their checks. Hold at FF is 12.1 ps, above
-the 9.6 ps of run 8, and the clock insertion delay, which run 8 missed at SS
-with 427.7 ps, is 287.0 ps.
+Open:
 
-Open, none of which stops the sign-off:
-
+- Release 1.1 loses three of release 1.0's margins: setup at SS (13.4 to
+  10.9 ps), hold at FF (12.1 to 11.7 ps) and port register skew (10.9 to
+  13.6 ps). VSS drop rose from 0.884% to 0.985%.
+- The trunk's 160 nm rule is routed, but sign-off's extraction prices it as
+  a default-width wire, so its delay did not fall.
+- The encode disable ECO (release 1.2): its specification, reference
+  model, RTL patch (with a read queue fix for D4 reads), bench and the
+  scripted ECO stage are on main in `eco/`, and the bench passes on the
+  patched copy with coverage and mutants. The ECO was built only on release
+  1.0's layout (run 16, frozen, equivalence and placement passed). It was
+  not run on release 1.1's layout and has no full sign-off, so release 1.2
+  does not exist yet.
 - One mutant of the control draw, in the metadata bank's miss tag register,
   has no killing test. It is equivalent by argument (run record of run 9,
-  section 6): the register is read only inside a miss, during which its
-  input cannot change. No formal proof was run.
-- Timing and power of the macros rest on their typical-only views, with a
-  10% derate, and the views' Liberty models are estimates for that reason.
-  The models hold nominal clock-to-output arcs, on which a top puts the
-  block's derates (integration notes, section 11.2).
-- Thin margins: clock slew 58.7 ps against 60 ps, setup at SS 13.4 ps.
-- The trunk's non-default rule is written with every segment tapered to
-  the default width, so the trunk runs at single width.
+  section 6). No formal proof was run.
+- Timing and power of the macros rest on their typical-only views.
 
 The cell count (71,712 after synthesis, against the plan's estimate of
 50,000) is a correction of the plan, not a miss: the block specification,
