@@ -45,16 +45,19 @@ eco-patch: $(ECO_PATCH)
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
+ECO_THREADS ?= 8
 ECO_LAYOUT_INPUTS = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_PATCH) flow/eco_patch.tcl flow/eco.mk flow/repair_settings.tcl \
                     flow/final_settings.tcl flow/config.mk
 
-$(ECO_BUILD)/layout.sum: $(ECO_PATCH) FORCE
+$(ECO_BUILD)/layout.sum: $(ECO_PATCH) $(ECO_START_DEF) FORCE
 	@mkdir -p $(ECO_BUILD)
-	@sha256sum $(ECO_LAYOUT_INPUTS) > $@.new
+	@{ sha256sum $(ECO_LAYOUT_INPUTS); echo "ECO_THREADS=$(ECO_THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The patch round runs as a flow variant of its own, and the flow's final
-# report and GDS merge follow it, as in the release's eco rounds.
+# report and GDS merge follow it, as in the release's eco rounds. Its thread
+# count is fixed, since the router's result follows it.
+$(ECO_FINAL_GDS): private THREADS = $(ECO_THREADS)
 $(ECO_FINAL_GDS): $(ECO_BUILD)/layout.sum
 	@mkdir -p $(ECO_ROUND) $(ECO_FINAL_DIR)
 	rm -f $(ECO_ROUND)/6_1_fill.odb $(ECO_ROUND)/6_final.*
@@ -67,7 +70,8 @@ $(ECO_FINAL_GDS): $(ECO_BUILD)/layout.sum
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report > $(ECO_BUILD)/final_report.log 2>&1
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-gds > $(ECO_BUILD)/gds.log 2>&1
 	cp $(ECO_ROUND)/6_final.def $(ECO_FINAL_DEF)
-	cp $(ECO_ROUND)/6_final.gds $@
+	cp $(ECO_ROUND)/6_final.odb $(ECO_FINAL_DIR)/6_final.odb
+	python3 scripts/gds_fixed_date.py $(ECO_ROUND)/6_final.gds $@
 
 $(ECO_FINAL_DEF): $(ECO_FINAL_GDS)
 
@@ -78,12 +82,29 @@ eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 # ---------------------------------------------------------------------------
 ECO_SIGNOFF = signoff run signoff/cmc_eco.toml -D start_def=$(ECO_START_DEF)
 
-eco-signoff: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_NETLIST)
-	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --out build/signoff/eco
+# Every check of the ECO layout with its hand-off views, then the own checks
+eco-signoff: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_NETLIST) eco-views
+	@status=0; \
+	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/cmc_eco || status=1; \
+	$(MAKE) --no-print-directory -j1 -k eco-checks eco-views-check || status=1; \
+	exit $$status
 
 # The frozen figures, equivalence and placement alone, in minutes.
 eco-frozen: $(ECO_FINAL_DEF) $(ECO_NETLIST)
 	$(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --only frozen,equiv,placement --out build/signoff/eco-frozen
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The views of the ECO layout are the next release's, committed in views/.
+ECO_VIEWS_ARGS = VIEWS_SOURCE_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_BUILD)/views VIEWS_COMMITTED=views
+
+.PHONY: eco-views eco-views-check
+eco-views: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	@$(MAKE) --no-print-directory $(ECO_VIEWS_ARGS) views
+
+eco-views-check: eco-views
+	@$(MAKE) --no-print-directory -k $(ECO_VIEWS_ARGS) views-check
 
 # ---------------------------------------------------------------------------
 # Own checks
@@ -101,6 +122,7 @@ eco-check-floorplan: $(ECO_FINAL_DEF)
 
 eco-checks: $(ECO_FINAL_DEF) eco-source
 	@status=0; \
-	$(MAKE) --no-print-directory -k CHECK_DEF=$(ECO_FINAL_DEF) DESIGN_JSON=eco/design.json $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k CHECK_DEF=$(ECO_FINAL_DEF) CHECK_DIR=$(ECO_BUILD)/checks DESIGN_JSON=eco/design.json \
+	  $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-clock-report eco-check-floorplan || status=1; \
 	exit $$status

@@ -1,9 +1,10 @@
 # ===========================================================================
 # eco_patch.tcl : functional gate patch on the routed database
 # ===========================================================================
-# No cell of the start database is moved, resized or removed. Cells that the
-# new netlist drops stay in place with their inputs wired and their outputs
-# open, and the fill around the new cells is placed again.
+# No cell of the start database is moved, resized or removed, and no net of
+# the start changes its driver. The changed logic is built beside the kept
+# logic on nets of its own (tools/eco_patch.tcl says why), the register and
+# macro pins move to it, and the fill around the new cells is placed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_source.odb 6_0_eco_source.sdc
@@ -21,6 +22,8 @@ set new_nets {}
 set connections {}
 set dead_cells {}
 set drivers {}
+set signatures {}
+set next_states {}
 set file [open $::env(ECO_PATCH)]
 while {[gets $file line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
@@ -30,6 +33,8 @@ while {[gets $file line] >= 0} {
         connect { lappend connections [lrange $line 1 3] }
         dead    { lappend dead_cells [lindex $line 1] }
         driver  { dict set drivers [lindex $line 1] [lrange $line 2 end] }
+        signature { dict set signatures [lindex $line 1] [lindex $line 2] }
+        register  { dict set next_states [lindex $line 1] [lindex $line 2] }
         default { utl::error FLW 961 "unknown patch line: $line" }
     }
 }
@@ -74,6 +79,61 @@ foreach net [$block getNets] {
     }
 }
 
+# ---------------------------------------------------------------------------
+# Released nets in the layout
+# ---------------------------------------------------------------------------
+# Placement repair keeps a net's name, but not always its function: it moved
+# inverters and gave a name to the other side (one net of release 1.1), and
+# it may store a register inverted. The layout's signature of each released
+# net that the patch reads is compared with the released one, and a net that
+# differs is made again from copies of its released gates. A register whose
+# next state is the complement of the released one is stored inverted, which
+# the patch does not carry.
+source $::env(PROJECT_DIR)/flow/net_signatures.tcl
+set differing {}
+dict for {name signature} $signatures {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[format %016llx [signatures::net $net]] ne $signature} {
+        dict set differing $name 1
+        utl::info FLW 986 "net $name differs from the released one"
+    }
+}
+dict for {name signature} $next_states {
+    set data [[$block findInst $name] findITerm D]
+    set value [signatures::net [$data getNet]]
+    if {[format %016llx $value] eq $signature} continue
+    if {[format %016llx [expr {~$value & 0xFFFFFFFFFFFFFFFF}]] eq $signature} {
+        utl::error FLW 987 "register $name is stored inverted in the layout"
+    }
+    utl::error FLW 988 "the next state of register $name differs from the released one"
+}
+utl::info FLW 989 "[dict size $signatures] released nets and [dict size $next_states] registers compared,\
+    [dict size $differing] nets differ"
+
+# Nets with loads and no driver in the start, which the patch must not add to
+proc net_drive {net} {
+    set drivers 0
+    set loads 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
+    }
+    list $drivers $loads
+}
+
+set undriven_start {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lassign [net_drive $net] drives loads
+    if {$drives == 0 && $loads > 0} {
+        dict set undriven_start [$net getName] 1
+    }
+}
+utl::info FLW 985 "[dict size $undriven_start] nets with loads and no driver in the start"
+
 remove_fillers
 global_route -start_incremental
 
@@ -86,10 +146,24 @@ global_route -start_incremental
 set added_cells {}
 
 proc layout_net {name} {
-    global block db drivers added_cells
+    global block db drivers added_cells signatures differing new_nets
     set net [$block findNet $name]
-    if {$net ne "NULL"} {
+    set copy_name $name
+    if {$net ne "NULL" && [lsearch -exact $new_nets $name] >= 0} {
         return $net
+    }
+    if {$net ne "NULL"} {
+        if {![dict exists $signatures $name]} {
+            utl::error FLW 990 "the patch reads net $name, which it gives no signature"
+        }
+        if {![dict exists $differing $name]} {
+            return $net
+        }
+        set copy_name ${name}_released
+        set net [$block findNet $copy_name]
+        if {$net ne "NULL"} {
+            return $net
+        }
     }
     if {![dict exists $drivers $name]} {
         utl::error FLW 965 "net $name is neither in the layout nor driven by a released gate of the patch"
@@ -97,7 +171,7 @@ proc layout_net {name} {
     lassign [dict get $drivers $name] gate master_name output inputs
     set copy [odb::dbInst_create $block [$db findMaster $master_name] "eco_copy_$gate"]
     lappend added_cells $copy
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block $copy_name]
     [$copy findITerm $output] connect $net
     foreach input $inputs {
         lassign $input pin input_net
@@ -131,8 +205,21 @@ foreach name $new_nets {
     odb::dbNet_create $block $name
 }
 
-# The clock pin of a new flop is joined to a leaf of the tree later.
+# The patch's outputs drive its own new nets alone: it leaves every net of
+# the start with the driver that it has. The clock pin of a new flop is
+# joined to a leaf of the tree later.
+# The clock tree step cloned clock gates for far clusters of their
+# registers. A clone shares every input with its gate, so an input that the
+# patch moves on a gate moves on its clones too.
+set clones {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)_clone_\d+$} [$inst getName] -> gate_name]} {
+        dict lappend clones $gate_name $inst
+    }
+}
+
 set moved_pins 0
+set clone_pins 0
 foreach connection $connections {
     lassign $connection inst_name pin net_name
     set inst [$block findInst $inst_name]
@@ -144,25 +231,57 @@ foreach connection $connections {
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
-    $iterm connect [layout_net $net_name]
+    if {[$iterm isOutputSignal]} {
+        if {[lsearch -exact $new_nets $net_name] < 0} {
+            utl::error FLW 979 "the patch drives $net_name, which is not one of its new nets"
+        }
+        set net [$block findNet $net_name]
+    } else {
+        set net [layout_net $net_name]
+    }
+    $iterm connect $net
     if {![dict exists $new_cells $inst_name]} {
         incr moved_pins
-    }
-}
-
-set opened 0
-foreach name $dead_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            $iterm disconnect
-            incr opened
+        if {[$iterm isInputSignal] && [dict exists $clones $inst_name]} {
+            foreach clone [dict get $clones $inst_name] {
+                if {[$clone getMaster] ne [$inst getMaster]} continue
+                set clone_iterm [$clone findITerm $pin]
+                $clone_iterm disconnect
+                $clone_iterm connect $net
+                incr clone_pins
+            }
         }
     }
 }
-utl::info FLW 969 "[llength $added_cells] cells added, $moved_pins pins of kept cells moved,\
-    [llength $dead_cells] dead cells left in place with $opened outputs opened"
+
+# No net may have two drivers, and no net may be left with loads and no
+# driver that had one before the patch.
+set undriven {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lassign [net_drive $net] count loads
+    if {$count > 1} {
+        utl::error FLW 983 "net [$net getName] has $count drivers after the patch"
+    }
+    if {$count == 0 && $loads > 0 && ![dict exists $undriven_start [$net getName]]} {
+        lappend undriven [$net getName]
+    }
+}
+if {[llength $undriven] > 0} {
+    utl::error FLW 984 "[llength $undriven] nets have loads and lost their driver in the patch: [lrange $undriven 0 9]"
+}
+
+# Dead gates keep their wiring, so that no input of the layout is left
+# floating: their nets feed the released logic of the layout alone.
+set dead_found 0
+foreach name $dead_cells {
+    if {[$block findInst $name] ne "NULL"} {
+        incr dead_found
+    }
+}
+utl::info FLW 969 "[llength $added_cells] cells added, $moved_pins pins of kept cells moved\
+    ($clone_pins more on clock gate clones),\
+    [llength $dead_cells] dead gates ($dead_found in the layout) left in place"
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -377,15 +496,18 @@ foreach flop $new_flops {
 # Timing of the patch
 # ---------------------------------------------------------------------------
 # The patch carries the cells that synthesis chose on its own estimate of
-# the wires. A new gate on a path short of the setup margin takes its SLVT
-# twin, of the same footprint. Repair is not run, because it would size and
-# buffer kept cells too.
+# the wires, and twins of gates that placement repair had made faster.
+# repair_timing took back every setup repair of the patch, as each cost hold
+# slack at kept ends, so a new gate on a path short of the setup margin takes
+# instead the largest SLVT cell of its function, up to four times its width.
+# One round served: a second one loaded the kept nets and lost slack. Hold is
+# then repaired on the patch's own nets, every kept cell and net being
+# marked untouchable.
 estimate_parasitics -placement
-set margin $::env(ECO_SETUP_MARGIN)
 set faster {}
 foreach inst $added_cells {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} $master_name -> function]} continue
+    if {![regexp {^([A-Z0-9]+?)(x\d+\w*|xp\d+)?_ASAP7_75t_(L|R|SL)$} $master_name -> function]} continue
     if {[string match SDFH* $function] || [string match TIE* $function]} continue
     set output ""
     foreach iterm [$inst getITerms] {
@@ -393,13 +515,66 @@ foreach inst $added_cells {
             set output [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         }
     }
-    if {$output ne "" && [get_property $output slack_max] < $margin} {
-        $inst swapMaster [$db findMaster ${function}_ASAP7_75t_SL]
-        lappend faster [$inst getName]
+    if {$output eq "" || [get_property $output slack_max] >= $::env(ECO_SETUP_MARGIN)} continue
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach lib_cell [get_lib_cells */${function}x*_ASAP7_75t_SL] {
+        set candidate [$db findMaster [get_name $lib_cell]]
+        if {$candidate eq "NULL" || ![regexp "^${function}x\\d" [$candidate getName]]} continue
+        if {[$candidate getWidth] > 4 * $width} continue
+        if {$best eq "" || [$candidate getWidth] > [$best getWidth]} {
+            set best $candidate
+        }
+    }
+    if {$best ne "" && $best ne [$inst getMaster]} {
+        $inst swapMaster $best
+        lappend faster "[$inst getName]:[$best getName]"
     }
 }
-utl::info FLW 976 "[llength $faster] new gates made SLVT: $faster"
+utl::info FLW 976 "[llength $faster] new gates made larger or SLVT"
 estimate_parasitics -placement
+
+set kept_objects {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept_objects $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[dict exists $wiring [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept_objects $net
+    }
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_last_gasp \
+    -skip_placing_again -copy_registers off
+foreach object $kept_objects {
+    $object setDoNotTouch 0
+}
+
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+set repaired {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [lsearch -exact $added_cells $inst] < 0} {
+        lappend repaired [$inst getName]
+    }
+}
+utl::info FLW 991 "hold repair of the patch added [llength $repaired] cells"
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 foreach flop $new_flops {
     foreach pin {D SI} {
         set sta_pin [get_pins "[$flop getName]/$pin"]
