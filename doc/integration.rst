@@ -21,11 +21,15 @@ later. Clock, reset and scan pins are on the north edge.
 The ports and protocols are given in the Berehynia-CMC interface
 specification, and the structure behind them in the Berehynia-CMC
 specification. Layout figures in this document come from the layout of
-release 1.0 (final DEF 4206848c), which sign-off runs 11 (the release run)
-and 12 (the record run) of the Berehynia-CMC run table rebuilt from the
-same commit and signed off with the verdict SIGNOFF PASS. Every figure that
-both runs gave is the same. Each table of figures names the run whose
-report it was taken from.
+release 1.1 (final DEF fa71d283), which sign-off runs 14 (the release run)
+and 15 (the record run) of the Berehynia-CMC run table rebuilt from two
+clean clones of the same commit and signed off with the verdict SIGNOFF
+PASS. Both runs gave the same final DEF and the same views. Each table of
+figures names the run whose report it was taken from. A few figures are not
+given in the run record of release 1.1 (Runs 13 to 15: release 1.1, its
+layout, sign-off and record). These are release 1.0's figures (final DEF
+4206848c, sign-off run 11), marked (a), and they were not measured again
+for this document.
 
 2. Outline and pins
 ===================
@@ -58,9 +62,11 @@ of the west and east edges are on M4, 0.084 um long and 0.024 um wide, at a
 pitch of 0.096 um. On the north edge ``clk`` is on M7 and the reset and scan
 pins are on M5. Within a group on the west or east edge the single-bit pins
 lie at the south end, and the bus bits follow northwards in ascending index.
-The pin groups in the layout of sign-off run 12 are given in the following
-table, from north to south on the west and east edges and from west to east
-on the north edge. The positions are those of the pin centres.
+The pin groups are given in the following table, from north to south on
+the west and east edges and from west to east on the north edge. The
+positions are those of the pin centres, read from the layout of release 1.0
+(sign-off run 11). The pin order view of release 1.1, which sign-off runs 14
+and 15 rebuilt, is unchanged from release 1.0's.
 
 =====  ==============================================  ====  =====  ===========================
 Edge   Pins                                            Bits  Layer  Position (um)
@@ -118,31 +124,40 @@ so that the derates cancel. The insertion delay is the latest of these
 arrivals, the skew is its difference from the earliest, and the mean is
 taken over every sink. The latest late arrival is the latest arrival of any
 sink with the 5% derate. A port register's offset is its arrival less the mean.
-The figures of sign-off run 12 are given in the following table, with the
+The figures of sign-off run 14 are given in the following table, with the
 specification's limits. The clock slew is that of the sign-off check, which
 reads it at TT.
 
-.. table:: Clock at each corner, sign-off run 12
+.. table:: Clock at each corner, sign-off run 14
 
-   ====================================  =============  =============  =============  ==========
-   Figure (ps)                           SS             TT             FF             Limit
-   ====================================  =============  =============  =============  ==========
-   Sinks (macro clock pins included)     21,695         21,695         21,695
-   Mean arrival                          260.0          210.3          184.2
-   Insertion delay, latest sink          287.0          234.9          208.5          350
-   Latest late arrival, derated          310.2          253.1          224.2
-   Skew                                  39.2           36.6           36.6           80
-   Port register offset, ``l2_*``        -9.1 to +9.9   -8.5 to +8.6   -8.6 to +8.0   within 44.4
-   Port register offset, ``dram_*``      -7.3 to +5.2   -4.4 to +4.8   -6.1 to +6.8   within 44.4
-   Port register offset, ``xbar_*``      -4.1 to +7.3   -4.1 to +5.4   -5.0 to +4.8   within 44.4
-   Port register offset, ``rst_n``       -1.8           -1.6           -1.7           within 44.4
-   Port register offset, scan            -10.9 to +8.4  -9.8 to +7.4   -9.6 to +8.8   within 44.4
-   Clock slew, worst sink                               58.7                          60
-   ====================================  =============  =============  =============  ==========
+   ========================================  =============  =============  =============  ==========
+   Figure (ps)                               SS             TT             FF             Limit
+   ========================================  =============  =============  =============  ==========
+   Sinks (macro clock pins included) (a)     21,695         21,695         21,695
+   Mean arrival (a)                          260.0          210.3          184.2
+   Insertion delay, latest sink              268.8          234.9 (a)      208.5 (a)      350
+   Latest late arrival, derated (a)          310.2          253.1          224.2
+   Skew                                      35.9           36.6 (a)       36.6 (a)       80
+   Port register offset, ``l2_*`` (a)        -9.1 to +9.9   -8.5 to +8.6   -8.6 to +8.0   within 44.4
+   Port register offset, ``dram_*`` (a)      -7.3 to +5.2   -4.4 to +4.8   -6.1 to +6.8   within 44.4
+   Port register offset, ``xbar_*`` (a)      -4.1 to +7.3   -4.1 to +5.4   -5.0 to +4.8   within 44.4
+   Port register offset, ``rst_n`` (a)       -1.8           -1.6           -1.7           within 44.4
+   Port register offset, scan (a)            -10.9 to +8.4  -9.8 to +7.4   -9.6 to +8.8   within 44.4
+   Clock slew, worst sink                                   42.9                          60
+   ========================================  =============  =============  =============  ==========
 
-The latest sink at every corner is one packer register,
-``u_packer.g_row[11].data[84]``, which was placed 104 um from the gate clone
-that clocks it; every other sink arrives at least 17 ps earlier at SS.
+Figures marked (a) are release 1.0's (sign-off run 11). The worst port
+register offset of sign-off run 14 is 13.6 ps, against 10.9 ps in release
+1.0, and the run record of release 1.1 does not give its group or corner.
+Because the mean arrivals are release 1.0's, a top that balances against
+them (section 3.3) must first take release 1.1's from a clock report of its
+layout.
+
+The latest sink at SS is a port register of ``u_l2_port`` (268.8 ps). Since
+release 1.0, whose latest sink was a packer register 104 um from its gate
+clone and whose worst clock slew was 58.7 ps, gate clones are placed by
+location and every leaf drives at most 32 registers (Berehynia-CMC
+specification, section 10).
 
 3.3 Balancing the copies
 ------------------------
@@ -170,7 +185,7 @@ clock latency of its own on the pin.
 
 The specification bounds the insertion delay to 350 ps at every corner,
 because the neighbouring partitions are built to the same insertion. The
-block's latest sink is 287.0 ps at SS (section 3.2), within that bound, but
+block's latest sink is 268.8 ps at SS (section 3.2), within that bound, but
 the top must still balance against the measured mean arrival and not
 against 350 ps.
 
@@ -271,23 +286,26 @@ before a view is read.
 5.3 Timing at sign-off
 ----------------------
 
-Sign-off run 12 timed the final layout in both modes at SS (0.63 V, 100 C),
-TT and FF with extracted parasitics, with the clock uncertainty and derates
-of section 5.1. The worst slacks are given in the following table.
+Sign-off runs 14 and 15 timed the final layout in both modes at SS (0.63 V,
+100 C), TT and FF with extracted parasitics, with the clock uncertainty and
+derates of section 5.1. The worst slacks are given in the following table.
 
-.. table:: Timing at sign-off, sign-off run 12
+.. table:: Timing at sign-off, sign-off runs 14 and 15
 
    ================  ============  ============  ============
    Slack (ps)        SS            TT            FF
    ================  ============  ============  ============
-   func setup        +13.4         +199.3        +254.9
-   func hold         +29.8         +19.5         +12.1
-   shift setup       +5,555.5      +5,695.0      +5,770.4
-   shift hold        +29.8         +19.5         +12.1
+   func setup        +10.9         +199.3 (a)    +254.9 (a)
+   func hold         +29.8 (a)     +19.5 (a)     +11.7
+   shift setup (a)   +5,555.5      +5,695.0      +5,770.4
+   shift hold (a)    +29.8         +19.5         +12.1
    ================  ============  ============  ============
 
+Figures marked (a) are release 1.0's (sign-off run 11). Since release 1.0
+setup at SS has fallen from +13.4 ps and hold at FF from +12.1 ps.
+
 Hold inside a copy may read a few ps worse when the top times the block
-flat with its own clock tree than the block does alone; the 12.1 ps at FF is
+flat with its own clock tree than the block does alone; the 11.7 ps at FF is
 the margin left for that.
 
 The setup and clock-to-output times at each pin are held by the Liberty
@@ -325,44 +343,52 @@ every instance on the workload (section 6.3) and with ideal supplies at the
 21 M9 straps of the rail. The limit is 2% of the supply, or 14.0 mV, per
 rail. The drop in the top's grid up to the straps adds to the block's. If
 the 2% is to hold from the top's supply to the cells, the top's grid may
-take only what the block leaves of it. The figures of sign-off run 12 are
+take only what the block leaves of it. The figures of sign-off run 14 are
 given in the following table.
 
-.. table:: Static drop, sign-off run 12
+.. table:: Static drop, sign-off run 14
 
    ===================================  ============================  ============================
    Figure                               ``VDD``                       ``VSS``
    ===================================  ============================  ============================
-   Worst drop in the block              10.9 mV (1.555%)              6.2 mV (0.884%)
-   Left of the 2% for the top's grid    3.1 mV (0.445%)               7.8 mV (1.116%)
-   Place of the worst drop              north edge, x 257.6 um, at    x 202.6 um, y 101.7 um, at
-                                        the clock buffer of macro     macro ``u_bank0.u_tag1``
-                                        ``u_bank0.u_state2``
+   Worst drop in the block              9.35 mV (1.336%)              6.89 mV (0.985%)
+   Left of the 2% for the top's grid    4.65 mV (0.664%)              7.11 mV (1.015%)
+   Place of the worst drop              x 174.3 um, y 102.0 um, at    x 202.6 um, y 101.7 um, at
+                                        macro ``u_bank0.u_tag0``      macro ``u_bank0.u_tag1`` (a)
    ===================================  ============================  ============================
+
+The place of the worst ``VSS`` drop, marked (a), is release 1.0's (sign-off
+run 11). Since release 1.0 a second ``VDD`` strap on M5 halfway along each
+5.4 um pitch has lowered the worst ``VDD`` drop from 1.555%, while the
+``VSS`` drop has risen from 0.884%.
 
 6.3 Power on the workload
 -------------------------
 
 Power is computed at TT on the final layout with the activity of the bench's
 workload run (``test=workload``), in the functional mode at 888 ps. The
-figures of sign-off run 12 are given in the following table, with those of
+figures of sign-off run 15 are given in the following table, with those of
 24 copies that each run the same workload.
 
-.. table:: Power on the workload, sign-off run 12
+.. table:: Power on the workload, sign-off run 15
 
    ======================================  ==========  ===========
    Figure                                  One copy    24 copies
    ======================================  ==========  ===========
    Workload run (ns)                       4,349
-   Total power (mW)                        141.5       3,395
-   Macros (mW)                             87.7
-   Sequential cells (mW)                   25.0
-   Combinational cells (mW)                15.3
-   Clock tree (mW)                         13.5
-   Leakage, included above (mW)            2.4
-   Mean supply current at 0.70 V (mA)      202         4,850
-   Energy of the workload run (nJ)         615.2
+   Total power (mW)                        142.0       3,408
+   Macros (mW)                             87.7 (a)
+   Sequential cells (mW)                   25.0 (a)
+   Combinational cells (mW)                15.3 (a)
+   Clock tree (mW)                         13.5 (a)
+   Leakage, included above (mW)            2.4 (a)
+   Mean supply current at 0.70 V (mA)      203         4,869
+   Energy of the workload run (nJ)         617.7
    ======================================  ==========  ===========
+
+Figures marked (a) are release 1.0's (sign-off run 11), whose total was
+141.5 mW. The run's length, the supply current and the energy follow from
+the total power and the bench's 4,898 cycles of 888 ps.
 
 The macros' share rests on estimated macro power (section 10).
 
@@ -388,7 +414,8 @@ M2     east-west    signals, supply rails                                       
 M3     north-south  signals                                                       no
 M4     east-west    signals, clock, macro pins, west and east pins                no
 M5     north-south  signals, clock, north pins, straps 0.12 um wide in pairs      no
-                    at 5.4 um (2.7 um over the macros)
+                    at 5.4 um (2.7 um over the macros), a second ``VDD`` strap
+                    halfway along each 5.4 um pitch
 M6     east-west    signals, clock, straps 0.288 um wide in pairs at 5.4 um       no
 M7     north-south  signals, clock, ``clk`` pin, straps 0.544 um wide in pairs    no
                     at 10.8 um
@@ -404,10 +431,11 @@ location and cut into 8 chains, from ``scan_in[i]`` to ``scan_out[i]``,
 that differ in length by at most one flop. The macros are not in the chains.
 The ASAP7 scan flop has only an inverted output, so each chain inverts at
 every stage, and a bit shifted into a chain of n flops reaches ``scan_out``
-inverted n times. The chains in the layout of sign-off run 12 are given in
-the following table.
+inverted n times. The chains are given in the following table. Their
+lengths are release 1.0's (sign-off run 11), because the run record of
+release 1.1 does not give them.
 
-.. table:: Scan chains, sign-off run 12
+.. table:: Scan chains, sign-off run 11 (release 1.0)
 
    ==========  ==========  ==========================================
    Chains      Flops       Bit at ``scan_out`` after a full shift
@@ -432,8 +460,10 @@ follows.
    otherwise.
 
 The shift of every chain was simulated on the final netlist of sign-off
-runs 11 and 12 by the project's scan check (``make scan-shift``), which
-passed: 256 or 257 bits went through each chain in 2,966 cycles.
+runs 14 and 15 by the project's scan check (``make scan-shift``), which
+passed. In release 1.0 (sign-off run 11) it sent 256 or 257 bits through
+each chain in 2,966 cycles, and the run record of release 1.1 does not give
+these counts.
 
 9. Latency and throughput
 =========================
@@ -444,7 +474,7 @@ which a beat is presented at an input to the cycle in which the resulting
 beat is valid at an output. The bounds and design values are those of the
 Berehynia-CMC interface specification, section 8, and are given in the
 following table in cycles of ``clk``. The bench on the RTL measured every
-row, and the netlist latency check of sign-off runs 11 and 12 measured the
+row, and the netlist latency check of sign-off runs 14 and 15 measured the
 first three on the final netlist and on the released netlist view.
 
 ==========================  ==============================  ==========  ==========  ===============================
@@ -469,7 +499,7 @@ one sector a cycle at ``l2_wdata``, and reads return one sector a cycle at
 ``l2_rdata``, also when each READ asks for a single sector. One sector a
 cycle is 36 GB/s at 1.125 GHz. The rates are given in the following table.
 
-.. table:: Throughput, sign-off run 12
+.. table:: Throughput, sign-off run 15
 
    ===============================  ===================  ========================
    Stream                           Specification        Bench (``test=workload``)
@@ -535,12 +565,15 @@ Constraints        ``cmc_func.sdc``, ``cmc_shift.sdc``        yes        block c
 Pin order          ``cmc_pins.txt``                           yes        one row a pin along each edge, with name,
                                                                          direction, edge, layer and position
 Bus plan           ``bus_plan.rst``                           no         the Berehynia-CMC bus plan
-Checksums          ``checksums.txt``                          no         SHA-256 of every view
+Checksums          ``checksums.txt``                          yes        SHA-256 of every view
 =================  =========================================  =========  ==================================================
 
 The platform has one set of extraction rules, so the three SPEF files hold
-the same parasitics and differ only in their date line. The corners differ
-in their cells alone.
+the same parasitics. The corners differ in their cells alone. The GDS and
+SPEF views are written with fixed dates, so the three SPEF files are equal
+and a view rebuilt from the same commit equals its committed checksum byte
+for byte. Every view that sign-off runs 14 and 15 rebuilt equals the
+committed checksums of release 1.1.
 
 11.2 Checks of the views
 ------------------------
@@ -557,17 +590,21 @@ fails on a damaged view. The checks are the following:
   every port.
 * The latency check runs the project's netlist latency check on the released
   netlist.
+* The repeat check compares the SHA-256 of every view with the committed
+  checksums.
 
 The timing check compares 1,792 input and 1,724 output arcs at each
 corner. Setup and hold of the models hold the block's derates and are
 judged against the derated netlist within 1 ps. Clock-to-output of the
 models is nominal and is judged against the netlist without derates within
 3 ps. Both tolerances cover the reading of the models' tables between their
-points of slew and load. On the release layout (sign-off run 12) the worst
-differences were 0.40 ps (setup and hold) and 0.87 ps (clock-to-output) at
-SS, and 0.29 and 0.48 ps at FF. Against the derated netlist the nominal
-clock-to-output reads up to 30.4 ps early at SS and 18.4 ps at FF, so a top
-that times the copies by the models must put the block's derates on them.
+points of slew and load. Every check of the views passed in sign-off runs 14
+and 15, and the run record of release 1.1 does not give their differences.
+On the layout of release 1.0 (sign-off run 11) the worst differences were
+0.40 ps (setup and hold) and 0.87 ps (clock-to-output) at SS, and 0.29 and
+0.48 ps at FF. Against the derated netlist the nominal clock-to-output read
+up to 30.4 ps early at SS and 18.4 ps at FF there, so a top that times the
+copies by the models must put the block's derates on them.
 A top tool that ignores the early clock-to-output group (the one with an
 ``sdf_cond``) reads hold from the late clock-to-output, which was about
 24 ps optimistic at SS when measured on the layout of run 8.
@@ -584,9 +621,13 @@ The following items are open and concern the top.
   10% derate (section 10), so the Liberty models are estimates.
 * The models hold nominal clock-to-output arcs, and a top must put the
   block's derates on them (section 11.2).
+* The figures marked (a) are release 1.0's, because the run record of
+  release 1.1 does not give them. Among them are the mean clock arrivals
+  that the top balances against (sections 3.2 and 3.3).
 
 One item of the block's own verification is open as well: one mutant of
 the control draw without a killing test, which is equivalent by argument.
-It changes no port, view or figure of this document. Two of the block's
-margins are thin: the clock slew at the worst sink is 58.7 ps against a
-limit of 60 ps, and setup at SS is +13.4 ps (section 5.3).
+It changes no port, view or figure of this document. One of the block's
+margins is thin: setup at SS is +10.9 ps (section 5.3). The clock slew at
+the worst sink, 58.7 ps against a limit of 60 ps in release 1.0, is now
+42.9 ps (section 3.2).

@@ -14,46 +14,51 @@ return bus through three pipeline stations. It is one flat ASAP7 block with
 
 The picture is the routed layout (448 by 112 um core) of release 1.0, final
 DEF 4206848c, drawn by `flow/draw_layout.tcl` (`make final`) and reduced to
-1200 pixels and 64 colours. Supply wires are left out.
+1200 pixels and 64 colours. Supply wires are left out. It was not redrawn
+for release 1.1 (final DEF fa71d283).
 
 ## Targets and results
 
 The targets are the specification's, and the locked limits stand in
-`signoff/cmc.limits.toml`. Every figure in the table below comes from one
-layout, that of release 1.0 (commit ed4de2f, RTL last changed in 5d379e4):
-the final DEF 4206848c, rebuilt from a clean checkout and signed off as
-release run 11 by `signoff run signoff/cmc.toml --release`, whose own checks
-gave the clock, bus plan, SLVT, utilization and latency figures. Run 12
-rebuilt the same DEF on the same commit with `make signoff
-SIGNOFF_ARGS=--record`, gave the same figures, and wrote `runs/signoff.csv`.
-`runs/runs.rst` holds the run table and a record of each run;
-`runs/r11_release.rst` is the release record.
+`signoff/cmc.limits.toml`. Apart from the few called release 1.0's, the
+figures in the table below come from the layout of release 1.1 (commit
+1cefa79, with the RTL of release 1.0), the final DEF fa71d283. Release run
+14 rebuilt it from a clean clone with `make signoff SIGNOFF_ARGS=--release`
+and signed it off, and its own checks gave the clock, bus plan, SLVT,
+utilization and latency figures. Run 15 rebuilt the same DEF from a second
+clean clone of the same commit with `make signoff SIGNOFF_ARGS=--record` and
+wrote `runs/signoff.csv`. `runs/runs.rst` holds the run table and a record
+of each run, and `runs/r13_release_1_1.rst` is the release record.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.125 GHz (888 ps), one clock | 888 ps | design.json, constraints |
-| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | +13.4 ps (SS), +199.3 ps (TT), +254.9 ps (FF) | sign-off run 11 |
-| Hold, 8 ps uncertainty | slack >= 0 | +29.8 ps (SS), +19.5 ps (TT), +12.1 ps (FF) | sign-off run 11 |
-| Clock insertion delay, every corner, macros included | <= 350 ps | 287.0 ps (SS), 234.9 ps (TT), 208.5 ps (FF) at the latest sink | clock report, run 11 |
-| Clock skew, every corner, macros included | <= 80 ps | 39.2 ps (SS), 36.6 ps (TT), 36.6 ps (FF) | clock report and sign-off, run 11 |
-| Port register offset from the mean clock arrival | <= 44.4 ps | 10.9 ps | sign-off run 11 |
-| Clock slew at the sinks | <= 60 ps | 58.7 ps | sign-off run 11 |
-| SLVT share of cells | <= 25% | 5.5% | own check, run 11 |
-| Utilization, final | at most 55% (floorplan check) | 53.8% | sign-off run 11 |
-| Static IR drop per rail, 2 mW a macro | <= 2% | 1.555% (VDD), 0.884% (VSS) | sign-off runs 11 and 12 |
-| Bus plan: stations, 100 um repeater spacing, M4 to M7 | every rule | every rule met, longest run 89.8 um | own check, run 11 |
-| Metadata-hit READ, `l2_req` to `dram_cmd` | <= 5 cycles | 5 | bench and netlist check, run 11 |
-| Compressed read return, `dram_rdata` to `l2_rdata` | <= 6 cycles | 5 | bench and netlist check, run 11 |
-| `xbar_in` to `xbar_out` | <= 3 cycles | 3 | bench and netlist check, run 11 |
-| Full-tile write throughput at hits | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 11 |
-| Read throughput at hits, 128-cycle round trip | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 11 |
-| Die area (fixed outline) | 51,390.0 to 51,390.6 um2 | 51,390.3 um2 | sign-off run 11 |
-| Macro area, 17 macros | 10,606.0 to 10,606.3 um2 | 10,606.1 um2 | sign-off run 11 |
-| Standard cells | ceiling 100,000 | 71,712 synthesized, 108,970 placed | synthesis; sign-off run 11; unit table in the block specification, section 12.3 |
-| Scan | 8 chains, shift at 100 MHz | 8 chains of 2709 to 2710 flops, shifted on the netlist; shift mode timed | own checks and sign-off, run 11 |
-| DRC, LVS | no error beyond a stock block's | none beyond a stock block's; LVS clean | sign-off run 11 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off run 11 |
-| Power, workload at TT | - | 141.5 mW (clock tree 13.5, macros 87.7) | sign-off run 11 |
+| Clock | 1.125 GHz (888 ps), one clock | 888 ps | design.json, constraints, `runs/signoff.csv` (run 15) |
+| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | +10.9 ps (SS), release 1.0's +199.3 ps (TT) and +254.9 ps (FF) | sign-off runs 14 and 15 (SS), run 11 (TT, FF) |
+| Hold, 8 ps uncertainty | slack >= 0 | +11.7 ps (FF), release 1.0's +29.8 ps (SS) and +19.5 ps (TT) | sign-off runs 14 and 15 (FF), run 11 (SS, TT) |
+| Clock insertion delay, every corner, macros included | <= 350 ps | 268.8 ps (SS) at the latest sink, release 1.0's 234.9 ps (TT) and 208.5 ps (FF) | clock report, run 14 (SS), run 11 (TT, FF) |
+| Clock skew, every corner, macros included | <= 80 ps | 35.9 ps (SS), release 1.0's 36.6 ps (TT) and 36.6 ps (FF) | clock report, run 14 (SS), run 11 (TT, FF) |
+| Port register offset from the mean clock arrival | <= 44.4 ps | 13.6 ps | sign-off run 14 |
+| Clock slew at the sinks | <= 60 ps | 42.9 ps | sign-off run 14 |
+| SLVT share of cells | <= 25% | 6.3% | own check, runs 14 and 15 |
+| Utilization, final | at most 55% (floorplan check) | 53.8% | own check, runs 14 and 15 |
+| Static IR drop per rail, 2 mW a macro | <= 2% | 1.336% (VDD), 0.985% (VSS) | sign-off run 14 |
+| Bus plan: stations, 100 um repeater spacing, M4 to M7 | every rule | every rule met, release 1.0's longest run 89.8 um | own check, runs 14 and 15, run 11 (longest run) |
+| Metadata-hit READ, `l2_req` to `dram_cmd` | <= 5 cycles | 5 | bench and netlist check, runs 14 and 15 |
+| Compressed read return, `dram_rdata` to `l2_rdata` | <= 6 cycles | 5 | bench and netlist check, runs 14 and 15 |
+| `xbar_in` to `xbar_out` | <= 3 cycles | 3 | bench and netlist check, runs 14 and 15 |
+| Full-tile write throughput at hits | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 15 |
+| Read throughput at hits, 128-cycle round trip | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 15 |
+| Die area (fixed outline) | 51,390.0 to 51,390.6 um2 | 51,390.3 um2 | sign-off run 15 |
+| Macro area, 17 macros | 10,606.0 to 10,606.3 um2 | release 1.0's 10,606.1 um2 | sign-off run 11 |
+| Standard cells | ceiling 100,000 | 71,712 synthesized, release 1.0's 108,970 placed | synthesis, run 15; sign-off run 11 (placed); unit table in the block specification, section 12.3 |
+| Scan | 8 chains, shift at 100 MHz | 8 chains shifted on the netlist, shift mode timed, release 1.0's chains of 2709 to 2710 flops | own checks and sign-off, runs 14 and 15, run 11 (chain lengths) |
+| DRC, LVS | no error beyond a stock block's | none beyond a stock block's, LVS clean | sign-off runs 14 and 15 |
+| Mutants | 26 of 30, 14 of 20 | release 1.0's 30 of 30, 19 of 20 | sign-off run 11 |
+| Power, workload at TT | - | 142.0 mW, release 1.0's split (clock tree 13.5, macros 87.7) | sign-off run 15, run 11 (split) |
+
+A figure called release 1.0's is that of run 11. The record of runs 14
+and 15 does not give it, and it was not measured again for this table.
+Both runs passed every check behind these rows, the mutant check included.
 
 ## What is closed and what is open
 
@@ -63,11 +68,9 @@ checkout, gave **SIGNOFF PASS** with `--release` (30 checks passed), and run
 `runs/signoff.csv`. Both rebuilt the same final DEF (fa71d283), every own
 check passed in both, and every view, GDS and SPEF included, equals the
 checksums in `views/checksums.txt`. The run record is
-`runs/r13_release_1_1.rst`. The table above still gives release 1.0's
-figures; release 1.1's main figures are: setup at SS +10.9 ps, hold at FF
-+11.7 ps, clock slew 42.9 ps at TT, insertion 268.8 ps and skew 35.9 ps at
-SS, port register skew 13.6 ps, static drop VDD 1.336% and VSS 0.985%,
-utilization 53.8%, power 142.0 mW (runs 14 and 15).
+`runs/r13_release_1_1.rst`. The table above gives the figures of runs 14
+and 15, and names release 1.0's figure in the few cells that their record
+does not give.
 
 Open:
 
@@ -148,7 +151,7 @@ placed layout. Other targets:
 A release is signed off with `make signoff SIGNOFF_ARGS=--release`. The
 sign-off command refuses `--release` together with `--record`, so the record
 in `runs/signoff.csv` is written by a run of its own, `make signoff
-SIGNOFF_ARGS=--record`, on the same commit (runs 11 and 12).
+SIGNOFF_ARGS=--record`, on the same commit (runs 14 and 15 for release 1.1).
 
 The build folder `build/` may be a link to a folder outside the checkout;
 the Makefile creates what it needs.
