@@ -46,12 +46,17 @@ eco-patch: $(ECO_PATCH)
 # Layout
 # ---------------------------------------------------------------------------
 ECO_THREADS ?= 8
+
+# Setup slack in ps that the round keeps on its routed, extracted layout by
+# threshold swaps. On release 1.1 the flow's final report read 13 ps below
+# sign-off (-2.1 ps against +10.9).
+export ECO_ROUTED_SETUP_MARGIN = 2
 ECO_LAYOUT_INPUTS = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_PATCH) flow/eco_patch.tcl flow/eco.mk flow/repair_settings.tcl \
                     flow/final_settings.tcl flow/config.mk
 
 $(ECO_BUILD)/layout.sum: $(ECO_PATCH) $(ECO_START_DEF) FORCE
 	@mkdir -p $(ECO_BUILD)
-	@{ sha256sum $(ECO_LAYOUT_INPUTS); echo "ECO_THREADS=$(ECO_THREADS)"; } > $@.new
+	@{ sha256sum $(ECO_LAYOUT_INPUTS); echo "ECO_THREADS=$(ECO_THREADS) ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The patch round runs as a flow variant of its own, and the flow's final

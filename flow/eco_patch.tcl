@@ -496,44 +496,12 @@ foreach flop $new_flops {
 # Timing of the patch
 # ---------------------------------------------------------------------------
 # The patch carries the cells that synthesis chose on its own estimate of
-# the wires, and twins of gates that placement repair had made faster.
-# repair_timing took back every setup repair of the patch, as each cost hold
-# slack at kept ends, so a new gate on a path short of the setup margin takes
-# instead the largest SLVT cell of its function, up to four times its width.
-# One round served: a second one loaded the kept nets and lost slack. Hold is
-# then repaired on the patch's own nets, every kept cell and net being
-# marked untouchable.
-estimate_parasitics -placement
-set faster {}
-foreach inst $added_cells {
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^([A-Z0-9]+?)(x\d+\w*|xp\d+)?_ASAP7_75t_(L|R|SL)$} $master_name -> function]} continue
-    if {[string match SDFH* $function] || [string match TIE* $function]} continue
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    if {$output eq "" || [get_property $output slack_max] >= $::env(ECO_SETUP_MARGIN)} continue
-    set width [[$inst getMaster] getWidth]
-    set best ""
-    foreach lib_cell [get_lib_cells */${function}x*_ASAP7_75t_SL] {
-        set candidate [$db findMaster [get_name $lib_cell]]
-        if {$candidate eq "NULL" || ![regexp "^${function}x\\d" [$candidate getName]]} continue
-        if {[$candidate getWidth] > 4 * $width} continue
-        if {$best eq "" || [$candidate getWidth] > [$best getWidth]} {
-            set best $candidate
-        }
-    }
-    if {$best ne "" && $best ne [$inst getMaster]} {
-        $inst swapMaster $best
-        lappend faster "[$inst getName]:[$best getName]"
-    }
-}
-utl::info FLW 976 "[llength $faster] new gates made larger or SLVT"
-estimate_parasitics -placement
-
+# the wires, and twins of gates that placement repair had buffered, rebuilt
+# and made faster. Repair runs on the patch alone, every kept cell and net
+# being marked untouchable. Setup repair took back each of its steps while
+# hold was timed, since every step cost hold slack at some kept end, so hold
+# checks are left out of this session for setup repair and put back for
+# hold repair.
 set kept_objects {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -547,6 +515,26 @@ foreach net [$block getNets] {
         lappend kept_objects $net
     }
 }
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+set hold_ends [all_registers]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend hold_ends [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+}
+set_false_path -hold -to $hold_ends
+set_opt_config -close_reachable 1 -effort high
+for {set round 0} {$round < 2} {incr round} {
+    repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_last_gasp -skip_placing_again -copy_registers off
+}
+set_opt_config -close_reachable 0 -effort normal
+unset_path_exceptions -hold -to $hold_ends
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_last_gasp \
     -skip_placing_again -copy_registers off
 foreach object $kept_objects {
@@ -571,7 +559,7 @@ foreach inst [$block getInsts] {
         lappend repaired [$inst getName]
     }
 }
-utl::info FLW 991 "hold repair of the patch added [llength $repaired] cells"
+utl::info FLW 991 "repair of the patch added [llength $repaired] cells"
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -618,6 +606,54 @@ global_route -end_incremental
 # Detailed route and fill
 # ---------------------------------------------------------------------------
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+# ---------------------------------------------------------------------------
+# Threshold swaps on the routed layout
+# ---------------------------------------------------------------------------
+# The new gates load kept nets that repair may not buffer, and the routed
+# patch is slower than its placement estimate. On extracted wires, each
+# combinational cell of a path under the routed setup margin takes its SLVT
+# twin, which has the same footprint and pins, so no wire changes. Kept
+# cells swapped so count as resized in the frozen figures.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco_patch.spef
+read_spef $::env(RESULTS_DIR)/7_eco_patch.spef
+set swapped {}
+for {set round 0} {$round < 4} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $::env(ECO_ROUTED_SETUP_MARGIN)] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            if {[regexp {^(\w+)_ASAP7_75t_(L|R)$} [$master getName] -> function]} {
+                dict set candidates [$inst getName] $function
+            }
+        }
+    }
+    if {[dict size $candidates] == 0} break
+    dict for {name function} $candidates {
+        set inst [$block findInst $name]
+        set twin [$db findMaster ${function}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            lappend swapped $name
+        }
+    }
+    utl::info FLW 992 "round $round: [dict size $candidates] cells on late paths made SLVT, worst slack [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
+set kept_swapped 0
+foreach name $swapped {
+    if {[dict exists $before $name]} {
+        incr kept_swapped
+    }
+}
+utl::info FLW 993 "[llength $swapped] cells made SLVT on the routed layout, $kept_swapped of them kept cells"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
