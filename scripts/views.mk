@@ -13,6 +13,10 @@ VIEWS_DIR        ?= build/views
 VIEWS_WORK       ?= $(VIEWS_DIR)_work
 VIEWS_THREADS    ?= 4
 
+# Committed views that a rebuild must equal: those of release 1.1 for the
+# frozen layout, the hand-off views in views/ for the ECO layout
+VIEWS_COMMITTED  ?= views/release_1_1
+
 ifeq ($(VIEWS_SOURCE_DIR),)
 VIEWS_DEF := $(FINAL_DEF)
 VIEWS_GDS := $(FINAL_GDS)
@@ -266,17 +270,17 @@ views-check-latency-fault: $(VIEWS_LATENCY_WORK)/cmc.v
 # Repeatable views
 # ---------------------------------------------------------------------------
 # Every view, GDS and SPEF included, has the checksum that the release
-# committed in views/checksums.txt.
+# committed in its checksums.txt.
 views_compare = python3 scripts/views_compare.py $(1) $(2)
 
 views-check-repeat: $(VIEWS_DIR)/checksums.txt
-	$(call views_compare,views/checksums.txt,$<)
+	$(call views_compare,$(VIEWS_COMMITTED)/checksums.txt,$<)
 
 # A checksum with one digit changed must fail the comparison.
 views-check-repeat-fault: $(VIEWS_DIR)/checksums.txt
 	@mkdir -p $(VIEWS_FAULTS)
 	sed '1s/^./x/' $< > $(VIEWS_FAULTS)/checksums.txt
-	@if $(call views_compare,views/checksums.txt,$(VIEWS_FAULTS)/checksums.txt) > $(VIEWS_FAULTS)/repeat.log 2>&1; then \
+	@if $(call views_compare,$(VIEWS_COMMITTED)/checksums.txt,$(VIEWS_FAULTS)/checksums.txt) > $(VIEWS_FAULTS)/repeat.log 2>&1; then \
 	  echo "the comparison passed a changed checksum"; exit 1; \
 	fi
 	@grep '^FAIL' $(VIEWS_FAULTS)/repeat.log
