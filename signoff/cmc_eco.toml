@@ -63,21 +63,41 @@ reason = "functional ECO of the encode disable register on the released layout"
 figure = "cells_moved"
 max    = 0
 
-# The gate patch between the two synthesized netlists holds 28 cells (26
-# gates and the 2 flops of the register). Repair in the release flow rebuilt
-# some gates of the released netlist, and each net of the patch that the
-# layout lacks costs one copy of its released gate (1 on release 1.0). Four
-# copies are allowed.
+# The gate patch holds 331 cells: the 2 flops of the register, 227 new
+# gates, and 102 twins of kept gates on the changed cone, which the patch
+# builds beside the released logic. Released nets that the patch reads and
+# the layout lacks or holds with another function are made again by copies
+# of their released gates (6 on release 1.1), and repair of the patch adds
+# buffers on its own nets (10 more on release 1.1, 347 cells in all). Up to
+# 23 more cells are allowed for copies and buffers.
 [[goal]]
 figure = "cells_added"
-max    = 32
+max    = 370
 
-# The patch round reroutes the nets whose pins change: the 27 new nets and
-# the net of a copied gate, the 36 kept nets that the patch joins or leaves,
-# and for the two flops a clock leaf, the scan enable branches and the chain
-# links (70 on release 1.0). The router also rips up and reroutes neighbours
-# to clear its own markers, up to one for each touched net (52 on release
-# 1.0, for 122 in all).
+# The patch round reroutes the nets whose pins change: the 333 twin and new
+# nets, the kept nets that the new gates read, the endpoint pins that move
+# to the twins (58, and 28 on clock gate clones), a clock leaf, the scan
+# enable branches and chain links of the two flops, and the nets of the
+# repair buffers (997 on release 1.1). The router also rips up and reroutes
+# neighbours to clear its own markers, about four for every ten touched nets
+# on release 1.1. A tenth more is allowed.
 [[goal]]
 figure = "nets_rerouted"
-max    = 138
+max    = 1500
+
+# hand-off views of the ECO layout, rebuilt by make eco-views
+[[rebuilt]]
+committed = "views/cmc.lef"
+built     = "build/eco/views/cmc.lef"
+
+[[rebuilt]]
+committed = "views/cmc_*.lib"
+built     = "build/eco/views/cmc_*.lib"
+
+[[rebuilt]]
+committed = "views/cmc_*.sdc"
+built     = "build/eco/views/cmc_*.sdc"
+
+[[rebuilt]]
+committed = "views/cmc_pins.txt"
+built     = "build/eco/views/cmc_pins.txt"
