@@ -435,15 +435,19 @@ SIGNOFF_CORES ?= 4
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS  ?=
 
-.PHONY: signoff signoff-quick own-checks
+.PHONY: signoff signoff-base signoff-quick own-checks
 
-# Every check of both modes on a layout built from the sources, with the
-# hand-off views that sign-off compares with the committed ones, then the
-# project's own checks. All of them run, and any failure fails the target.
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
+# Release 1.1's layout, rebuilt from the sources, and the ECO's layout on it,
+# each signed off in both modes with its views and own checks. The two
+# sign-offs run side by side once the first layout stands. All checks run,
+# and any failure fails the target.
+signoff:
+	@$(MAKE) --no-print-directory -j2 signoff-base eco-signoff
+
+signoff-base: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
 	@status=0; \
 	signoff run signoff/cmc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/cmc || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -j1 -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # Slack and electrical checks of the layout as it stands, between layouts.
@@ -451,7 +455,7 @@ signoff-quick:
 	signoff run signoff/cmc.toml --only slack,electrical --out build/signoff/quick
 
 own-checks:
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -j1 -k $(OWN_CHECKS)
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -477,6 +481,7 @@ model:
 bench:
 	signoff run signoff/cmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Every landing: the bench, the flow through placement with its checks, the
-# equivalence of the placed netlist and the early sign-off of the placement.
-ci: test-model bench place check-floorplan check-floorplan-fault equivalence early
+# Every landing: the bench on the RTL and on the ECO's patched copy, the flow
+# through placement with its checks, the equivalence of the placed netlist
+# and the early sign-off of the placement.
+ci: test-model bench eco-test-model eco-bench place check-floorplan check-floorplan-fault equivalence early
