@@ -51,12 +51,18 @@ ECO_THREADS ?= 8
 # threshold swaps. On release 1.1 the flow's final report read 13 ps below
 # sign-off (-2.1 ps against +10.9).
 export ECO_ROUTED_SETUP_MARGIN = 2
+
+# A kept net of a smallest driver with at least this many new loads gives
+# them a buffer of their own.
+export ECO_SHARED_LOADS = 8
+export ECO_LOAD_BUFFER  = BUFx6f_ASAP7_75t_R
 ECO_LAYOUT_INPUTS = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_PATCH) flow/eco_patch.tcl flow/eco.mk flow/repair_settings.tcl \
                     flow/final_settings.tcl flow/config.mk
 
 $(ECO_BUILD)/layout.sum: $(ECO_PATCH) $(ECO_START_DEF) FORCE
 	@mkdir -p $(ECO_BUILD)
-	@{ sha256sum $(ECO_LAYOUT_INPUTS); echo "ECO_THREADS=$(ECO_THREADS) ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN)"; } > $@.new
+	@{ sha256sum $(ECO_LAYOUT_INPUTS); echo "ECO_THREADS=$(ECO_THREADS) ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN)\
+	  ECO_SHARED_LOADS=$(ECO_SHARED_LOADS) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The patch round runs as a flow variant of its own, and the flow's final

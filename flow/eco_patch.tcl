@@ -271,6 +271,46 @@ if {[llength $undriven] > 0} {
     utl::error FLW 984 "[llength $undriven] nets have loads and lost their driver in the patch: [lrange $undriven 0 9]"
 }
 
+# A kept net that feeds many new gates would carry their load on a driver
+# sized for its own (an OR3x1 of release 1.1 took 30 new loads, and its slew
+# reached 0.36 ns against the 0.32 ns limit). Where the driver is of the
+# smallest drive, those loads are moved behind a buffer of their own, so that
+# the kept net gains one pin. Buffering every kept net with four new loads
+# or more cost 5 ps of setup on release 1.1.
+set shared_loads {}
+foreach inst $added_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $wiring [$net getName]]
+            && [$net getSigType] eq "SIGNAL"} {
+            dict lappend shared_loads [$net getName] $iterm
+        }
+    }
+}
+set load_buffer [$db findMaster $::env(ECO_LOAD_BUFFER)]
+set buffered 0
+dict for {name iterms} $shared_loads {
+    if {[llength $iterms] < $::env(ECO_SHARED_LOADS)} continue
+    set driver_master ""
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_master [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {![regexp {x(1|p\d+)_ASAP7} $driver_master]} continue
+    set buffer [odb::dbInst_create $block $load_buffer "eco_load_buffer_$buffered"]
+    lappend added_cells $buffer
+    set buffered_net [odb::dbNet_create $block "${name}_eco_loads"]
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $buffered_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    incr buffered
+}
+utl::info FLW 994 "$buffered kept nets give their new loads a buffer"
+
 # Dead gates keep their wiring, so that no input of the layout is left
 # floating: their nets feed the released logic of the layout alone.
 set dead_found 0

@@ -67,20 +67,22 @@ max    = 0
 # gates, and 102 twins of kept gates on the changed cone, which the patch
 # builds beside the released logic. Released nets that the patch reads and
 # the layout lacks or holds with another function are made again by copies
-# of their released gates (6 on release 1.1), and repair of the patch adds
-# buffers on its own nets (10 more on release 1.1, 347 cells in all). Up to
-# 23 more cells are allowed for copies and buffers.
+# of their released gates (6 on release 1.1). Kept nets of the smallest
+# drive with eight new loads or more give them a buffer (10 on release 1.1),
+# and repair of the patch adds buffers on its own nets (13 more on release
+# 1.1, for 360 cells in all). Up to 30 more cells are allowed for copies and
+# buffers.
 [[goal]]
 figure = "cells_added"
-max    = 370
+max    = 390
 
 # The patch round reroutes the nets whose pins change: the 333 twin and new
 # nets, the kept nets that the new gates read, the endpoint pins that move
 # to the twins (58, and 28 on clock gate clones), a clock leaf, the scan
 # enable branches and chain links of the two flops, and the nets of the
-# repair buffers (997 on release 1.1). The router also rips up and reroutes
-# neighbours to clear its own markers, about four for every ten touched nets
-# on release 1.1. A tenth more is allowed.
+# repair and load buffers (1,010 on release 1.1). The router also rips up
+# and reroutes neighbours to clear its own markers, about four for every ten
+# touched nets on release 1.1. A tenth more is allowed.
 [[goal]]
 figure = "nets_rerouted"
 max    = 1500
