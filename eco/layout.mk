@@ -121,7 +121,10 @@ eco-views-check: eco-views
 # Own checks
 # ---------------------------------------------------------------------------
 # The checks of scripts/checks.mk read the layout named by CHECK_DEF, and the
-# four-state run reads the RTL of DESIGN_JSON, here the patched copy. The
+# four-state run reads the RTL of DESIGN_JSON, here the patched copy. With
+# that copy named, the release's own synthesis and layout look stale to make,
+# so the sub-make takes the ECO layout and the release netlist as they are:
+# run 19's own checks rebuilt release 1.1's flow from the patched RTL instead. The
 # clock report and the floorplan check name their layout themselves.
 ECO_CHECKS = bus-plan slvt-share utilization latency scan-shift four-state
 
@@ -133,7 +136,7 @@ eco-check-floorplan: $(ECO_FINAL_DEF)
 
 eco-checks: $(ECO_FINAL_DEF) eco-source
 	@status=0; \
-	$(MAKE) --no-print-directory -k CHECK_DEF=$(ECO_FINAL_DEF) CHECK_DIR=$(ECO_BUILD)/checks DESIGN_JSON=eco/design.json \
-	  $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k -o $(ECO_FINAL_DEF) -o $(SYNTH_NETLIST) CHECK_DEF=$(ECO_FINAL_DEF) \
+	  CHECK_DIR=$(ECO_BUILD)/checks DESIGN_JSON=eco/design.json $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-clock-report eco-check-floorplan || status=1; \
 	exit $$status
