@@ -544,7 +544,11 @@ again with them and its views written again.
 
 ``make views`` writes the views of the signed-off layout into
 ``build/views``. The text views that the top reads (LEF, Liberty, pin order
-and constraints) are also committed under ``views/``. The views are given in
+and constraints) are also committed under ``views/``. Until release 1.2 is
+made, the signed-off hand-off is release 1.1's, whose committed views stand
+in ``views/release_1_1``. The views in ``views/`` are those of the encode
+disable ECO layout (register 10), which is not yet signed off. Its LEF and
+pin order equal release 1.1's. The views are given in
 the following table.
 
 =================  =========================================  =========  ==================================================

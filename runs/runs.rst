@@ -190,6 +190,36 @@ short record in this folder.
      - 0
      - 53.8
      - ``r16_eco_prototype``
+   * - 17
+     - encode disable ECO on release 1.1, patch applied in place
+     - ECO layout, equivalence failed on 1,053 registers
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - 53.9
+     - ``r17_eco_release_1_1``
+   * - 18
+     - twin patch, repair of the patch, threshold swaps (658f4e3)
+     - full ECO sign-off, failed electrical (slew)
+     - +11.0 sign-off
+     - 0
+     - +11.7 (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.9
+     - ``r17_eco_release_1_1``
+   * - 19
+     - buffers for the new loads of weak kept nets (88e1e59), ``--record``
+     - full ECO sign-off, failed routing (3 M7 shapes on a trunk net)
+     - +11.1 sign-off
+     - 0
+     - +11.7 (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.9
+     - ``r17_eco_release_1_1``
 
 2. Sizing runs
 ==============

@@ -79,13 +79,26 @@ Open:
   13.6 ps). VSS drop rose from 0.884% to 0.985%.
 - The trunk's 160 nm rule is routed, but sign-off's extraction prices it as
   a default-width wire, so its delay did not fall.
-- The encode disable ECO (release 1.2): its specification, reference
-  model, RTL patch (with a read queue fix for D4 reads), bench and the
-  scripted ECO stage are on main in `eco/`, and the bench passes on the
-  patched copy with coverage and mutants. The ECO was built only on release
-  1.0's layout (run 16, frozen, equivalence and placement passed). It was
-  not run on release 1.1's layout and has no full sign-off, so release 1.2
-  does not exist yet.
+- The encode disable ECO (register 10, release 1.2 to be): its
+  specification, reference model, RTL patch (with a read queue fix for D4
+  reads), bench and the scripted ECO stage are in `eco/`, and CI runs the
+  bench with mutants on the patched copy. The ECO was built on release
+  1.1's final database and signed off there in full with `--record` (run
+  19 on commit 88e1e59, record `runs/r17_eco_release_1_1.rst`). Run 19
+  gave SIGNOFF FAIL: 29 checks passed (frozen with no start cell moved,
+  equivalence, slack at +11.1 ps setup SS and +11.7 ps hold FF,
+  electrical, clocks, drc, lvs, ir, goals), and routing failed on three
+  non-rectangular M7 shapes of the clock trunk net
+  `clock_gate_slice_5_net`, which the patch round rerouted as a
+  neighbour. The ECO's own checks and the checks of its views were not run
+  on run 19's layout. Its views are committed in `views/` and release
+  1.1's in `views/release_1_1/`. Release 1.2 was not made: no `--release`
+  run from a clean checkout and no second clean build were run, and `make
+  signoff`, which now rebuilds release 1.1 and then the ECO, was not run
+  end to end. In run 19 the ECO's own checks, run with the patched copy
+  named, began to rebuild release 1.1's flow from the patched RTL; the
+  target now keeps the ECO layout and the release netlist as they are, and
+  that change has not been run.
 - One mutant of the control draw, in the metadata bank's miss tag register,
   has no killing test. It is equivalent by argument (run record of run 9,
   section 6). No formal proof was run.
@@ -125,7 +138,8 @@ machine's `signoff` command, which is the project's sign-off: only its
 verdict SIGNOFF PASS signs the block off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
-model's tests, the testbench on the RTL with coverage and mutants, the flow
+model's tests, the testbench on the RTL with coverage and mutants, the same
+two on the ECO's patched copy of the model and RTL, the flow
 through placement with the floorplan check and its fault case, the
 equivalence check of the placed netlist, and the early sign-off of the
 placed layout. Other targets:
@@ -133,7 +147,7 @@ placed layout. Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `finish`, `eco`, `final` | one stage of the flow, rerun when its inputs' content changes |
-| `make signoff` | rebuilds the layout to GDS, ECO rounds included, and the hand-off views, runs every sign-off check of both modes, then the project's own checks |
+| `make signoff` | rebuilds release 1.1's layout to GDS with its views, then the encode disable ECO on it with its views, and runs every sign-off check of both layouts in both modes with the project's own checks on each |
 | `make signoff-quick` | slack and electrical checks of the layout as it stands |
 | `make own-checks` | clock insertion and skew, floorplan, bus plan, SLVT share, utilization, netlist latencies, scan shift, four-state simulation and the views' checks |
 | `make views` | the hand-off views of the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF, SDC, pin order, bus plan) |
@@ -141,9 +155,11 @@ placed layout. Other targets:
 | `make clock-stages`, `make bus-delays` | stage tables of the clock branches, worst setup endpoints and bus segment paths at SS |
 | `make unit-sizes` | the table of cells of each unit in the block specification |
 | `make equivalence` | equivalence of the synthesized and the placed netlist with the RTL |
+| `make eco-bench`, `eco-test-model` | the bench with coverage and mutants, and the reference model's tests, on the ECO's patched copy |
 | `make eco-synth`, `eco-patch` | synthesis of the patched RTL copy, and the gate patch against the start's netlist |
 | `make eco-layout` | the functional ECO on the released database `ECO_START_ODB` (with `ECO_START_SDC`, `ECO_START_DEF` and `ECO_BASE_NETLIST`), to `build/eco/final` |
-| `make eco-signoff`, `eco-frozen` | sign-off of the ECO layout with `signoff/cmc_eco.toml`, in full or its frozen, equivalence and placement checks |
+| `make eco-views`, `eco-views-check` | the hand-off views of the ECO layout into `build/eco/views`, and their checks against `views/` |
+| `make eco-signoff`, `eco-frozen` | sign-off of the ECO layout with `signoff/cmc_eco.toml` and its own checks, or its frozen, equivalence and placement checks alone |
 | `make eco-checks` | the own checks on the ECO layout and the patched RTL |
 | `make model` | the two Murphi models (outside CI) |
 | `make test-model` | the reference model's tests |
