@@ -148,6 +148,7 @@ placed layout. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `finish`, `eco`, `final` | one stage of the flow, rerun when its inputs' content changes |
 | `make signoff` | rebuilds release 1.1's layout to GDS with its views, then the encode disable ECO on it with its views, and runs every sign-off check of both layouts in both modes with the project's own checks on each |
+| `make signoff-base` | the part of `make signoff` for release 1.1's layout alone |
 | `make signoff-quick` | slack and electrical checks of the layout as it stands |
 | `make own-checks` | clock insertion and skew, floorplan, bus plan, SLVT share, utilization, netlist latencies, scan shift, four-state simulation and the views' checks |
 | `make views` | the hand-off views of the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF, SDC, pin order, bus plan) |
