@@ -643,9 +643,59 @@ utl::info FLW 974 "[dict size $touched] nets touched by the patch"
 global_route -end_incremental
 
 # ---------------------------------------------------------------------------
+# Held clock wiring
+# ---------------------------------------------------------------------------
+# The detailed router rips up and reroutes neighbours of the touched nets,
+# clock nets and the trunk's non-default-rule nets among them; wire type and
+# dont_touch do not stop it. In the release-1.1 ECO it left non-rectangular
+# M7 shapes on a rerouted trunk net. Each clock net that the patch did not
+# touch is therefore held: its wire is detached and its shapes stand as
+# special wires, which the router keeps as obstacles and never reroutes.
+# After the route the special wires go and the kept wire is attached again.
+set held_clock {}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]] || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set box [$via getBBox]
+            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+                [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held_clock $net $wire
+}
+utl::info FLW 996 "[expr {[llength $held_clock] / 2}] untouched clock nets held as special wiring during the route"
+
+# ---------------------------------------------------------------------------
 # Detailed route and fill
 # ---------------------------------------------------------------------------
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+foreach {net wire} $held_clock {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    if {[$net getWire] ne "NULL"} {
+        utl::error FLW 997 "the router wired held net [$net getName]"
+    }
+    $wire attach $net
+    $net clearSpecial
+}
 
 # ---------------------------------------------------------------------------
 # Threshold swaps on the routed layout
