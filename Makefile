@@ -300,6 +300,10 @@ $(FINAL_GDS): $(TOUCHUP_GDS)
 
 $(FINAL_DEF): $(FINAL_GDS)
 
+# The touchup round writes its database and constraints with its GDS; the
+# views and the ECO start from them.
+$(TOUCHUP_RESULTS)/6_final.odb $(TOUCHUP_RESULTS)/6_1_fill.sdc: $(TOUCHUP_GDS)
+
 $(ROUTED_PNG): $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" LAYOUT_VIEW=routed \
 	openroad -exit -no_init flow/draw_layout.tcl > $(BUILD_DIR)/draw_routed.log 2>&1

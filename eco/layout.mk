@@ -84,7 +84,7 @@ $(ECO_FINAL_GDS): $(ECO_BUILD)/layout.sum
 	cp $(ECO_ROUND)/6_final.odb $(ECO_FINAL_DIR)/6_final.odb
 	python3 scripts/gds_fixed_date.py $(ECO_ROUND)/6_final.gds $@
 
-$(ECO_FINAL_DEF): $(ECO_FINAL_GDS)
+$(ECO_FINAL_DEF) $(ECO_FINAL_DIR)/6_final.odb: $(ECO_FINAL_GDS)
 
 eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 
