@@ -86,8 +86,10 @@ include eco/source.mk
 include eco/layout.mk
 
 # The platform sets its own list of barred cells, so the flow's list goes on
-# the command line, where it wins.
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the command line, where it wins. The flow's steps name no prerequisites of
+# one another, so they always run one after the other (-j1), also under a
+# parallel make.
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS='$$(FLOW_DONT_USE_CELLS)'
 
@@ -439,14 +441,19 @@ SIGNOFF_CORES ?= 4
 # --record here writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS  ?=
 
-.PHONY: signoff signoff-base signoff-quick own-checks
+.PHONY: signoff signoff-inputs signoff-base signoff-quick own-checks
 
 # Release 1.1's layout, rebuilt from the sources, and the ECO's layout on it,
-# each signed off in both modes with its views and own checks. The two
-# sign-offs run side by side once the first layout stands. All checks run,
-# and any failure fails the target.
+# each signed off in both modes with its views and own checks. Both layouts
+# and their views are built first, one step after the other; then the two
+# sign-offs run side by side. All checks run, and any failure fails the
+# target.
 signoff:
+	@$(MAKE) --no-print-directory -j1 signoff-inputs
 	@$(MAKE) --no-print-directory -j2 signoff-base eco-signoff
+
+signoff-inputs: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views \
+	$(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_NETLIST) eco-views
 
 signoff-base: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) views
 	@status=0; \
