@@ -140,3 +140,54 @@ eco-checks: $(ECO_FINAL_DEF) eco-source
 	  CHECK_DIR=$(ECO_BUILD)/checks DESIGN_JSON=eco/design.json $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-clock-report eco-check-floorplan || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Fault cases of the patch round's register guard
+# ---------------------------------------------------------------------------
+# The patch round must stop on a start where a register that the patch reads
+# or drives is stored inverted (FLW-0987) or with another next state
+# (FLW-0988). flow/eco_fault_start.tcl makes each damaged start from the
+# released database, and the round runs on it in a flow variant of its own.
+ECO_FAULT_DIR := $(ECO_BUILD)/fault
+
+.PHONY: eco-guard-fault
+eco-guard-fault: private THREADS = $(ECO_THREADS)
+eco-guard-fault: $(ECO_PATCH) $(ECO_START_ODB) $(ECO_START_SDC)
+	@mkdir -p $(ECO_FAULT_DIR); status=0; \
+	for kind in invert other; do \
+	  if [ $$kind = invert ]; then code=0987; else code=0988; fi; \
+	  round=$(LAYOUT_WORK)/results/asap7/cmc/eco_fault_$$kind; \
+	  rm -rf $$round; mkdir -p $$round; \
+	  if ! FAULT_START=$(ECO_START_ODB) ECO_PATCH=$(abspath $(ECO_PATCH)) FAULT_KIND=$$kind FAULT_ODB=$$round/6_0_eco_source.odb \
+	      $(PNR_RUN) flow/eco_fault_start.tcl > $(ECO_FAULT_DIR)/$$kind-start.log 2>&1; then \
+	    tail -5 $(ECO_FAULT_DIR)/$$kind-start.log; echo "FAIL eco-guard-fault $$kind: no damaged start"; status=1; continue; \
+	  fi; \
+	  grep 'FLW-100[35]' $(ECO_FAULT_DIR)/$$kind-start.log; \
+	  cp $(ECO_START_SDC) $$round/6_0_eco_source.sdc; \
+	  if $(FLOW_MAKE) FLOW_VARIANT=eco_fault_$$kind ECO_PATCH=$(abspath $(ECO_PATCH)) \
+	      run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=7_eco_patch > $(ECO_FAULT_DIR)/$$kind.log 2>&1; then \
+	    echo "FAIL eco-guard-fault $$kind: the patch round ran to its end on the damaged start"; status=1; \
+	  elif grep -q "FLW-$$code" $(ECO_FAULT_DIR)/$$kind.log; then \
+	    grep "FLW-$$code" $(ECO_FAULT_DIR)/$$kind.log | head -1; \
+	    echo "PASS eco-guard-fault $$kind: the patch round stopped with FLW-$$code"; \
+	  else \
+	    tail -5 $(ECO_FAULT_DIR)/$$kind.log; echo "FAIL eco-guard-fault $$kind: the round stopped without FLW-$$code"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+# The routed ECO layout, with the cells that the patch round added (those of
+# the final DEF that the start DEF lacks) highlighted.
+ECO_ROUTED_PNG := $(ECO_BUILD)/cmc_eco_routed.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_ROUTED_PNG)
+
+$(ECO_ROUTED_PNG): $(ECO_FINAL_DEF) $(ECO_START_DEF) flow/draw_layout.tcl
+	python3 scripts/def_added_cells.py $(ECO_START_DEF) $(ECO_FINAL_DEF) > $(ECO_BUILD)/added_cells.txt
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" LAYOUT_VIEW=routed \
+	LAYOUT_HIGHLIGHT=$(ECO_BUILD)/added_cells.txt openroad -exit -no_init flow/draw_layout.tcl > $(ECO_BUILD)/draw_routed.log 2>&1
+	@grep 'cells highlighted' $(ECO_BUILD)/draw_routed.log
+	@test -s $@ || { echo "no picture written, see $(ECO_BUILD)/draw_routed.log"; exit 1; }
