@@ -176,18 +176,24 @@ eco-guard-fault: $(ECO_PATCH) $(ECO_START_ODB) $(ECO_START_SDC)
 	done; exit $$status
 
 # ---------------------------------------------------------------------------
-# Picture
+# Pictures
 # ---------------------------------------------------------------------------
-# The routed ECO layout, with the cells that the patch round added (those of
-# the final DEF that the start DEF lacks) highlighted.
+# The routed ECO layout, and the macros with the cells that the patch round
+# added (those of the final DEF that the start DEF lacks) highlighted.
 ECO_ROUTED_PNG := $(ECO_BUILD)/cmc_eco_routed.png
+ECO_ADDED_PNG  := $(ECO_BUILD)/cmc_eco_added.png
 
 .PHONY: eco-picture
-eco-picture: $(ECO_ROUTED_PNG)
+eco-picture: $(ECO_ROUTED_PNG) $(ECO_ADDED_PNG)
 
-$(ECO_ROUTED_PNG): $(ECO_FINAL_DEF) $(ECO_START_DEF) flow/draw_layout.tcl
-	python3 scripts/def_added_cells.py $(ECO_START_DEF) $(ECO_FINAL_DEF) > $(ECO_BUILD)/added_cells.txt
+$(ECO_ROUTED_PNG): $(ECO_FINAL_DEF) flow/draw_layout.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" LAYOUT_VIEW=routed \
-	LAYOUT_HIGHLIGHT=$(ECO_BUILD)/added_cells.txt openroad -exit -no_init flow/draw_layout.tcl > $(ECO_BUILD)/draw_routed.log 2>&1
-	@grep 'cells highlighted' $(ECO_BUILD)/draw_routed.log
+	openroad -exit -no_init flow/draw_layout.tcl > $(ECO_BUILD)/draw_routed.log 2>&1
 	@test -s $@ || { echo "no picture written, see $(ECO_BUILD)/draw_routed.log"; exit 1; }
+
+$(ECO_ADDED_PNG): $(ECO_FINAL_DEF) $(ECO_START_DEF) flow/draw_layout.tcl scripts/def_added_cells.py
+	python3 scripts/def_added_cells.py $(ECO_START_DEF) $(ECO_FINAL_DEF) > $(ECO_BUILD)/added_cells.txt
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
+	LAYOUT_HIGHLIGHT=$(ECO_BUILD)/added_cells.txt openroad -exit -no_init flow/draw_layout.tcl > $(ECO_BUILD)/draw_added.log 2>&1
+	@grep 'cells highlighted' $(ECO_BUILD)/draw_added.log
+	@test -s $@ || { echo "no picture written, see $(ECO_BUILD)/draw_added.log"; exit 1; }

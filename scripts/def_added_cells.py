@@ -26,7 +26,7 @@ def components(path):
                 inside = False
                 continue
             if inside and words[0] == "-":
-                names.add(words[1].replace("\\", ""))
+                names.add(words[1])
     if not found:
         sys.exit(f"def_added_cells: no COMPONENTS section in {path}")
     return names
