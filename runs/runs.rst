@@ -220,6 +220,36 @@ short record in this folder.
      - 0 beyond a stock block's
      - 53.9
      - ``r17_eco_release_1_1``
+   * - 20
+     - held clock wiring in the patch round (dda3cf0)
+     - ECO layout, views, sign-off of frozen, equiv, placement, routing, electrical, timing
+     - -2.7 round
+     - -
+     - -
+     - -
+     - 0 (router)
+     - 53.9
+     - ``r20_release_1_2``
+   * - 21
+     - release 1.2 (a0bb8e9), clean clone, ``--release``
+     - release 1.1 and ECO signed off, SIGNOFF PASS for both
+     - +11.0 sign-off
+     - 0
+     - +11.7 (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.9
+     - ``r20_release_1_2``
+   * - 22
+     - release 1.2 (a0bb8e9), second clean clone, ``--record``
+     - release 1.1 and ECO signed off, SIGNOFF PASS for both, ``runs/signoff.csv`` written
+     - +11.0 sign-off
+     - 0
+     - +11.7 (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.9
+     - ``r20_release_1_2``
 
 2. Sizing runs
 ==============

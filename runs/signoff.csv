@@ -22,10 +22,10 @@ cmc_eco,core_area_um2,50075.7
 cmc_eco,die_area_um2,51390.3
 cmc_eco,excepted_endpoints,0
 cmc_eco,exceptions,2
-cmc_eco,hold_slack_ns,0.011711
+cmc_eco,hold_slack_ns,0.011704
 cmc_eco,period_ns,0.888
-cmc_eco,power_mw,142.045
-cmc_eco,setup_slack_ns,0.011103
+cmc_eco,power_mw,142.063
+cmc_eco,setup_slack_ns,0.010952
 cmc_eco,synth_cells,71913
 cmc_eco,timed_endpoints,92632
-cmc_eco,wire_length_um,1.35127e+06
+cmc_eco,wire_length_um,1.35124e+06
