@@ -21,15 +21,43 @@ later. Clock, reset and scan pins are on the north edge.
 The ports and protocols are given in the Berehynia-CMC interface
 specification, and the structure behind them in the Berehynia-CMC
 specification. Layout figures in this document come from the layout of
-release 1.1 (final DEF fa71d283), which sign-off runs 14 (the release run)
-and 15 (the record run) of the Berehynia-CMC run table rebuilt from two
+release 1.2 (final DEF dd45af93), which sign-off runs 21 (the release run)
+and 22 (the record run) of the Berehynia-CMC run table rebuilt from two
 clean clones of the same commit and signed off with the verdict SIGNOFF
 PASS. Both runs gave the same final DEF and the same views. Each table of
-figures names the run whose report it was taken from. A few figures are not
-given in the run record of release 1.1 (Runs 13 to 15: release 1.1, its
-layout, sign-off and record). These are release 1.0's figures (final DEF
-4206848c, sign-off run 11), marked (a), and they were not measured again
-for this document.
+figures names the run whose report it was taken from. Where a figure comes
+from an earlier release (release 1.0: final DEF 4206848c, sign-off run 11),
+its text says so.
+
+1.1 Release 1.2
+---------------
+
+Release 1.2 is release 1.1's layout with one functional change, made as an
+ECO on release 1.1's final database: a CONFIG write to register 10 sets
+``encode_disable``, whose bit 0 bars the two-sector delta encoding (D2) and
+bit 1 the four-sector delta encoding (D4) for new encodings. A tile that
+would be encoded in a barred format takes the next larger format that is
+enabled. The register is zero after reset, so a block that software never
+configures at register 10 behaves as release 1.1. The Berehynia-CMC
+interface specification, section 3.4, gives the register and which
+requests see a new value.
+
+For the top, release 1.2 changes the following, and nothing else.
+
+* Pins, pin order, outline, macros, supply pins and the LEF view are those
+  of release 1.1; the LEF and pin order views are byte for byte equal.
+* No cell of release 1.1 was moved or removed. 360 cells were added in free
+  sites, among them the register's two flops, and 129 kept cells were given
+  their SLVT twins of the same footprint. 1,339 nets were routed again.
+* The two new flops joined scan chains 6 and 7, so every chain now holds
+  2,710 flops and returns the bit as shifted in (section 8).
+* The mean clock arrival rose by 0.9 to 1.1 ps at each corner, and the worst
+  port register offset from 13.6 to 14.9 ps (section 3). The constraints
+  views name other reference registers and hold their new arrivals, which
+  differ from release 1.1's by at most 2.8 ps.
+* Worst setup at SS is +11.0 ps and worst hold at FF +11.7 ps, as in
+  release 1.1 to 0.1 ps (section 5.3). The Liberty views were written again
+  from the new layout.
 
 2. Outline and pins
 ===================
@@ -65,8 +93,8 @@ lie at the south end, and the bus bits follow northwards in ascending index.
 The pin groups are given in the following table, from north to south on
 the west and east edges and from west to east on the north edge. The
 positions are those of the pin centres, read from the layout of release 1.0
-(sign-off run 11). The pin order view of release 1.1, which sign-off runs 14
-and 15 rebuilt, is unchanged from release 1.0's.
+(sign-off run 11). The pin order views of releases 1.1 and 1.2, which
+sign-off runs 14, 15, 21 and 22 rebuilt, are unchanged from release 1.0's.
 
 =====  ==============================================  ====  =====  ===========================
 Edge   Pins                                            Bits  Layer  Position (um)
@@ -124,36 +152,37 @@ so that the derates cancel. The insertion delay is the latest of these
 arrivals, the skew is its difference from the earliest, and the mean is
 taken over every sink. The latest late arrival is the latest arrival of any
 sink with the 5% derate. A port register's offset is its arrival less the mean.
-The figures of sign-off run 14 are given in the following table, with the
-specification's limits. The clock slew is that of the sign-off check, which
-reads it at TT.
+The figures of the clock report of run 21 (an own check of ``make
+signoff``) are given in the following table, with the specification's
+limits. The clock slew is that of the sign-off check, which reads it at TT.
 
-.. table:: Clock at each corner, sign-off run 14
+.. table:: Clock at each corner, run 21
 
    ========================================  =============  =============  =============  ==========
    Figure (ps)                               SS             TT             FF             Limit
    ========================================  =============  =============  =============  ==========
-   Sinks (macro clock pins included) (a)     21,695         21,695         21,695
-   Mean arrival (a)                          260.0          210.3          184.2
-   Insertion delay, latest sink              268.8          234.9 (a)      208.5 (a)      350
-   Latest late arrival, derated (a)          310.2          253.1          224.2
-   Skew                                      35.9           36.6 (a)       36.6 (a)       80
-   Port register offset, ``l2_*`` (a)        -9.1 to +9.9   -8.5 to +8.6   -8.6 to +8.0   within 44.4
-   Port register offset, ``dram_*`` (a)      -7.3 to +5.2   -4.4 to +4.8   -6.1 to +6.8   within 44.4
-   Port register offset, ``xbar_*`` (a)      -4.1 to +7.3   -4.1 to +5.4   -5.0 to +4.8   within 44.4
-   Port register offset, ``rst_n`` (a)       -1.8           -1.6           -1.7           within 44.4
-   Port register offset, scan (a)            -10.9 to +8.4  -9.8 to +7.4   -9.6 to +8.8   within 44.4
+   Sinks (macro clock pins included)         21,697         21,697         21,697
+   Mean arrival                              257.5          208.2          182.4
+   Insertion delay, latest sink              268.9          221.8          198.3          350
+   Latest late arrival, derated              291.6          239.9          214.2
+   Skew                                      36.0           35.4           36.7           80
+   Port register offset, ``l2_*``            -9.3 to +10.9  -9.8 to +9.1   -11.5 to +8.1  within 44.4
+   Port register offset, ``dram_*``          -3.1 to +8.1   -5.8 to +9.9   -8.0 to +11.0  within 44.4
+   Port register offset, ``xbar_*``          -10.8 to +8.3  -9.5 to +4.8   -11.1 to +2.5  within 44.4
+   Port register offset, ``rst_n``           -2.7           -3.3           -3.9           within 44.4
+   Port register offset, scan                -10.2 to +8.8  -8.4 to +12.1  -9.2 to +14.9  within 44.4
    Clock slew, worst sink                                   42.9                          60
    ========================================  =============  =============  =============  ==========
 
-Figures marked (a) are release 1.0's (sign-off run 11). The worst port
-register offset of sign-off run 14 is 13.6 ps, against 10.9 ps in release
-1.0, and the run record of release 1.1 does not give its group or corner.
-Because the mean arrivals are release 1.0's, a top that balances against
-them (section 3.3) must first take release 1.1's from a clock report of its
-layout.
+The worst port register offset of sign-off run 21 is 14.9 ps at FF, at
+``u_packer.g_row[11].data[251]``, a register at a scan port, against 13.6 ps in
+release 1.1 and 10.9 ps in release 1.0. On release 1.1's layout, measured
+by the same report in run 21, the mean arrivals were 256.4, 207.2 and
+181.5 ps and the insertion delays 268.8, 219.5 and 196.1 ps at SS, TT and
+FF. The ECO added two sinks and moved the arrivals of port registers near
+its cells by up to 2.8 ps; the cause of the rise was not traced further.
 
-The latest sink at SS is a port register of ``u_l2_port`` (268.8 ps). Since
+The latest sink at SS is a port register of ``u_l2_port`` (268.9 ps). Since
 release 1.0, whose latest sink was a packer register 104 um from its gate
 clone and whose worst clock slew was 58.7 ps, gate clones are placed by
 location and every leaf drives at most 32 registers (Berehynia-CMC
@@ -185,7 +214,7 @@ clock latency of its own on the pin.
 
 The specification bounds the insertion delay to 350 ps at every corner,
 because the neighbouring partitions are built to the same insertion. The
-block's latest sink is 268.8 ps at SS (section 3.2), within that bound, but
+block's latest sink is 268.9 ps at SS (section 3.2), within that bound, but
 the top must still balance against the measured mean arrival and not
 against 350 ps.
 
@@ -286,23 +315,26 @@ before a view is read.
 5.3 Timing at sign-off
 ----------------------
 
-Sign-off runs 14 and 15 timed the final layout in both modes at SS (0.63 V,
-100 C), TT and FF with extracted parasitics, with the clock uncertainty and
-derates of section 5.1. The worst slacks are given in the following table.
+Sign-off run 21 timed the final layout in both modes at SS (0.63 V, 100 C),
+TT and FF with extracted parasitics, with the clock uncertainty and derates
+of section 5.1. The worst slacks are given in the following table, with
+release 1.1's from the same run.
 
-.. table:: Timing at sign-off, sign-off runs 14 and 15
+.. table:: Timing at sign-off, sign-off run 21
 
-   ================  ============  ============  ============
-   Slack (ps)        SS            TT            FF
-   ================  ============  ============  ============
-   func setup        +10.9         +199.3 (a)    +254.9 (a)
-   func hold         +29.8 (a)     +19.5 (a)     +11.7
-   shift setup (a)   +5,555.5      +5,695.0      +5,770.4
-   shift hold (a)    +29.8         +19.5         +12.1
-   ================  ============  ============  ============
+   ================  ============  ============  ============  ==============================
+   Slack (ps)        SS            TT            FF            Release 1.1, SS / TT / FF
+   ================  ============  ============  ============  ==============================
+   func setup        +11.0         +202.1        +267.9        +10.9 / +202.6 / +268.0
+   func hold         +29.4         +19.7         +11.7         +29.6 / +20.4 / +11.7
+   shift setup       +5,555.5      +5,692.6      +5,759.3      +5,558.2 / +5,693.7 / +5,760.6
+   shift hold        +29.4         +19.7         +11.7         +29.6 / +20.4 / +11.7
+   ================  ============  ============  ============  ==============================
 
-Figures marked (a) are release 1.0's (sign-off run 11). Since release 1.0
-setup at SS has fallen from +13.4 ps and hold at FF from +12.1 ps.
+The worst setup path at SS runs from the write path station to the packer's
+minimum and maximum reduction (``u_station_write.g_skid.main_data[251]`` to
+``u_packer.stage_low[1][1][4]``). Since release 1.0 setup at SS has fallen
+from +13.4 ps and hold at FF from +12.1 ps.
 
 Hold inside a copy may read a few ps worse when the top times the block
 flat with its own clock tree than the block does alone; the 11.7 ps at FF is
@@ -343,22 +375,22 @@ every instance on the workload (section 6.3) and with ideal supplies at the
 21 M9 straps of the rail. The limit is 2% of the supply, or 14.0 mV, per
 rail. The drop in the top's grid up to the straps adds to the block's. If
 the 2% is to hold from the top's supply to the cells, the top's grid may
-take only what the block leaves of it. The figures of sign-off run 14 are
-given in the following table.
+take only what the block leaves of it. The figures of sign-off run 21 are
+given in the following table. They equal release 1.1's: the ECO changed no
+supply wire and adds no drop at these points.
 
-.. table:: Static drop, sign-off run 14
+.. table:: Static drop, sign-off run 21
 
    ===================================  ============================  ============================
    Figure                               ``VDD``                       ``VSS``
    ===================================  ============================  ============================
    Worst drop in the block              9.35 mV (1.336%)              6.89 mV (0.985%)
    Left of the 2% for the top's grid    4.65 mV (0.664%)              7.11 mV (1.015%)
-   Place of the worst drop              x 174.3 um, y 102.0 um, at    x 202.6 um, y 101.7 um, at
-                                        macro ``u_bank0.u_tag0``      macro ``u_bank0.u_tag1`` (a)
+   Place of the worst drop              x 174.3 um, y 102.0 um, at    x 104.4 um, y 84.8 um, at
+                                        macro ``u_bank0.u_tag0``      cell ``rebuffer3610``
    ===================================  ============================  ============================
 
-The place of the worst ``VSS`` drop, marked (a), is release 1.0's (sign-off
-run 11). Since release 1.0 a second ``VDD`` strap on M5 halfway along each
+Since release 1.0 a second ``VDD`` strap on M5 halfway along each
 5.4 um pitch has lowered the worst ``VDD`` drop from 1.555%, while the
 ``VSS`` drop has risen from 0.884%.
 
@@ -367,27 +399,27 @@ run 11). Since release 1.0 a second ``VDD`` strap on M5 halfway along each
 
 Power is computed at TT on the final layout with the activity of the bench's
 workload run (``test=workload``), in the functional mode at 888 ps. The
-figures of sign-off run 15 are given in the following table, with those of
+figures of sign-off run 21 are given in the following table, with those of
 24 copies that each run the same workload.
 
-.. table:: Power on the workload, sign-off run 15
+.. table:: Power on the workload, sign-off run 21
 
    ======================================  ==========  ===========
    Figure                                  One copy    24 copies
    ======================================  ==========  ===========
    Workload run (ns)                       4,349
-   Total power (mW)                        142.0       3,408
-   Macros (mW)                             87.7 (a)
-   Sequential cells (mW)                   25.0 (a)
-   Combinational cells (mW)                15.3 (a)
-   Clock tree (mW)                         13.5 (a)
-   Leakage, included above (mW)            2.4 (a)
-   Mean supply current at 0.70 V (mA)      203         4,869
-   Energy of the workload run (nJ)         617.7
+   Total power (mW)                        142.1       3,409
+   Macros (mW)                             87.7
+   Sequential cells (mW)                   24.9
+   Combinational cells (mW)                15.1
+   Clock tree (mW)                         14.3
+   Leakage, included above (mW)            2.4
+   Mean supply current at 0.70 V (mA)      203         4,871
+   Energy of the workload run (nJ)         617.8
    ======================================  ==========  ===========
 
-Figures marked (a) are release 1.0's (sign-off run 11), whose total was
-141.5 mW. The run's length, the supply current and the energy follow from
+Release 1.1's total in the same run was 142.0 mW, and release 1.0's 141.5
+mW. The workload leaves ``encode_disable`` at zero. The run's length, the supply current and the energy follow from
 the total power and the bench's 4,898 cycles of 888 ps.
 
 The macros' share rests on estimated macro power (section 10).
@@ -431,18 +463,23 @@ location and cut into 8 chains, from ``scan_in[i]`` to ``scan_out[i]``,
 that differ in length by at most one flop. The macros are not in the chains.
 The ASAP7 scan flop has only an inverted output, so each chain inverts at
 every stage, and a bit shifted into a chain of n flops reaches ``scan_out``
-inverted n times. The chains are given in the following table. Their
-lengths are release 1.0's (sign-off run 11), because the run record of
-release 1.1 does not give them.
+inverted n times. The ECO of release 1.2 stitched its two flops into chains
+6 and 7, next to a flop of each chain near them, so that every chain now
+holds 2,710 flops. The chains are given in the following table, as the
+project's chain check read them from the final netlist of run 21.
 
-.. table:: Scan chains, sign-off run 11 (release 1.0)
+.. table:: Scan chains, run 21 (release 1.2)
 
    ==========  ==========  ==========================================
    Chains      Flops       Bit at ``scan_out`` after a full shift
    ==========  ==========  ==========================================
-   0 to 5      2,710       as shifted in
-   6 and 7     2,709       inverted
+   0 to 7      2,710       as shifted in
    ==========  ==========  ==========================================
+
+In releases 1.0 and 1.1 chains 6 and 7 held 2,709 flops and returned the
+bit inverted. A pattern set written for release 1.1 must be written again
+for release 1.2: the chains are one flop longer and the order of their
+flops has changed.
 
 Shift runs in the timing mode ``shift``, with ``clk`` at 10 ns (100 MHz) and
 4 ns budgets on every port. A load and unload of the chains proceeds as
@@ -459,11 +496,9 @@ follows.
    cycle that does not follow a read, so a pattern must not capture it
    otherwise.
 
-The shift of every chain was simulated on the final netlist of sign-off
-runs 14 and 15 by the project's scan check (``make scan-shift``), which
-passed. In release 1.0 (sign-off run 11) it sent 256 or 257 bits through
-each chain in 2,966 cycles, and the run record of release 1.1 does not give
-these counts.
+The shift of every chain was simulated on the final netlist of run 21 by
+the project's scan check (``make scan-shift`` on the ECO layout), which
+passed: it sent 256 bits through each chain in 2,966 cycles.
 
 9. Latency and throughput
 =========================
@@ -474,7 +509,7 @@ which a beat is presented at an input to the cycle in which the resulting
 beat is valid at an output. The bounds and design values are those of the
 Berehynia-CMC interface specification, section 8, and are given in the
 following table in cycles of ``clk``. The bench on the RTL measured every
-row, and the netlist latency check of sign-off runs 14 and 15 measured the
+row, and the netlist latency check of run 21 measured the
 first three on the final netlist and on the released netlist view.
 
 ==========================  ==============================  ==========  ==========  ===============================
@@ -499,7 +534,7 @@ one sector a cycle at ``l2_wdata``, and reads return one sector a cycle at
 ``l2_rdata``, also when each READ asks for a single sector. One sector a
 cycle is 36 GB/s at 1.125 GHz. The rates are given in the following table.
 
-.. table:: Throughput, sign-off run 15
+.. table:: Throughput, sign-off runs 21 and 22
 
    ===============================  ===================  ========================
    Stream                           Specification        Bench (``test=workload``)
@@ -544,11 +579,11 @@ again with them and its views written again.
 
 ``make views`` writes the views of the signed-off layout into
 ``build/views``. The text views that the top reads (LEF, Liberty, pin order
-and constraints) are also committed under ``views/``. Until release 1.2 is
-made, the signed-off hand-off is release 1.1's, whose committed views stand
-in ``views/release_1_1``. The views in ``views/`` are those of the encode
-disable ECO layout (register 10), which is not yet signed off. Its LEF and
-pin order equal release 1.1's. The views are given in
+and constraints) are also committed under ``views/``. They are release
+1.2's, written from the ECO layout, and ``views/checksums.txt`` holds the
+SHA-256 of every view. Release 1.1's committed views stand in
+``views/release_1_1``. The LEF and pin order of the two releases are equal.
+The views are given in
 the following table.
 
 =================  =========================================  =========  ==================================================
@@ -576,8 +611,9 @@ The platform has one set of extraction rules, so the three SPEF files hold
 the same parasitics. The corners differ in their cells alone. The GDS and
 SPEF views are written with fixed dates, so the three SPEF files are equal
 and a view rebuilt from the same commit equals its committed checksum byte
-for byte. Every view that sign-off runs 14 and 15 rebuilt equals the
-committed checksums of release 1.1.
+for byte. Every view that sign-off runs 21 and 22 rebuilt equals the
+committed checksums of release 1.2, and every view of release 1.1 that they
+rebuilt equals those of ``views/release_1_1``.
 
 11.2 Checks of the views
 ------------------------
@@ -602,13 +638,12 @@ corner. Setup and hold of the models hold the block's derates and are
 judged against the derated netlist within 1 ps. Clock-to-output of the
 models is nominal and is judged against the netlist without derates within
 3 ps. Both tolerances cover the reading of the models' tables between their
-points of slew and load. Every check of the views passed in sign-off runs 14
-and 15, and the run record of release 1.1 does not give their differences.
-On the layout of release 1.0 (sign-off run 11) the worst differences were
-0.40 ps (setup and hold) and 0.87 ps (clock-to-output) at SS, and 0.29 and
-0.48 ps at FF. Against the derated netlist the nominal clock-to-output read
-up to 30.4 ps early at SS and 18.4 ps at FF there, so a top that times the
-copies by the models must put the block's derates on them.
+points of slew and load. Every check of the views passed in run 21. On
+release 1.2's layout the worst differences were 0.30 ps (setup), 0.52 ps
+(hold) and 0.85 ps (clock-to-output) at SS, and 0.27, 0.23 and 0.49 ps at
+FF. Against the derated netlist the nominal clock-to-output read up to
+30.5 ps early at SS and 19.0 ps at FF, so a top that times the copies by
+the models must put the block's derates on them.
 A top tool that ignores the early clock-to-output group (the one with an
 ``sdf_cond``) reads hold from the late clock-to-output, which was about
 24 ps optimistic at SS when measured on the layout of run 8.
@@ -625,13 +660,11 @@ The following items are open and concern the top.
   10% derate (section 10), so the Liberty models are estimates.
 * The models hold nominal clock-to-output arcs, and a top must put the
   block's derates on them (section 11.2).
-* The figures marked (a) are release 1.0's, because the run record of
-  release 1.1 does not give them. Among them are the mean clock arrivals
-  that the top balances against (sections 3.2 and 3.3).
+* Scan patterns must be written for release 1.2's chains (section 8).
 
 One item of the block's own verification is open as well: one mutant of
 the control draw without a killing test, which is equivalent by argument.
 It changes no port, view or figure of this document. One of the block's
-margins is thin: setup at SS is +10.9 ps (section 5.3). The clock slew at
-the worst sink, 58.7 ps against a limit of 60 ps in release 1.0, is now
-42.9 ps (section 3.2).
+margins is thin: setup at SS is +11.0 ps (section 5.3). The clock slew at
+the worst sink, 58.7 ps against a limit of 60 ps in release 1.0, is 42.9 ps
+(section 3.2).
