@@ -63,37 +63,12 @@ switch $::env(CLOCK_PARASITICS) {
 # ---------------------------------------------------------------------------
 # Sink arrivals
 # ---------------------------------------------------------------------------
-proc arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [list [expr {($early + $late) / 2.0}] $late]
-    }
-    return {}
-}
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
-# Clock gates are no sinks: what counts is the registers behind them.
-set arrivals {}
-set macro_sinks 0
-set unclocked {}
-foreach pin [all_registers -clock_pins] {
-    set inst [$pin instance]
-    set gate 0
-    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-        if {[sta::is_clock $output]} {
-            set gate 1
-        }
-    }
-    if {$gate} continue
-    set times [arrival $pin]
-    if {![llength $times]} {
-        lappend unclocked [get_full_name $pin]
-        continue
-    }
-    dict set arrivals [get_full_name $pin] $times
-    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
-        incr macro_sinks
-    }
-}
+set sinks [sink_arrivals]
+set arrivals [dict get $sinks arrivals]
+set unclocked [dict get $sinks unclocked]
+set macro_sinks [dict get $sinks macro_sinks]
 if {[dict size $arrivals] == 0} {
     fail "$corner: no clock reaches a register"
 }
@@ -124,39 +99,22 @@ set skew      [expr {$insertion - $earliest}]
 # ---------------------------------------------------------------------------
 # Port registers
 # ---------------------------------------------------------------------------
-# The first register behind each input and the last one ahead of each output,
-# with its offset from the mean arrival. Scan enable pins take no data, so
-# scan_en has no port register.
+# Each port register with its offset from the mean arrival.
 set port_file [open $::env(CLOCK_PORT_REPORT) w]
 puts $port_file [format "# %-24s %-60s %9s %9s" port register arrival offset]
 set groups {}
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    set port_name [get_full_name $port]
-    if {[get_property $port direction] eq "input"} {
-        set ends [get_fanout -from $port -endpoints_only -flat]
-    } else {
-        set ends [get_fanin -to $port -startpoints_only -flat]
+foreach pair [port_registers $arrivals] {
+    lassign $pair port_name clock_pin
+    set time [lindex [dict get $arrivals $clock_pin] 0]
+    set offset [expr {$time - $mean}]
+    puts $port_file [format "%-26s %-60s %9.1f %+9.1f" $port_name $clock_pin $time $offset]
+    regsub {\[\d+\]$} $port_name {} group
+    regsub {_.*$} $group {} group
+    if {![dict exists $groups $group]} {
+        dict set groups $group [list $offset $offset 0]
     }
-    foreach end $ends {
-        if {[$end is_top_level_port] || [get_property $end lib_pin_name] eq "SE"} continue
-        set clock_pin ""
-        foreach candidate [get_pins -of_objects [$end instance]] {
-            if {[dict exists $arrivals [get_full_name $candidate]]} {
-                set clock_pin [get_full_name $candidate]
-            }
-        }
-        if {$clock_pin eq ""} continue
-        set time [lindex [dict get $arrivals $clock_pin] 0]
-        set offset [expr {$time - $mean}]
-        puts $port_file [format "%-26s %-60s %9.1f %+9.1f" $port_name $clock_pin $time $offset]
-        regsub {\[\d+\]$} $port_name {} group
-        regsub {_.*$} $group {} group
-        if {![dict exists $groups $group]} {
-            dict set groups $group [list $offset $offset 0]
-        }
-        lassign [dict get $groups $group] low high count
-        dict set groups $group [list [expr {min($low, $offset)}] [expr {max($high, $offset)}] [incr count]]
-    }
+    lassign [dict get $groups $group] low high count
+    dict set groups $group [list [expr {min($low, $offset)}] [expr {max($high, $offset)}] [incr count]]
 }
 close $port_file
 
