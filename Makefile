@@ -55,6 +55,11 @@ BALANCE_RESULTS := $(LAYOUT_WORK)/results/asap7/cmc/balance
 BALANCE_GDS    := $(BALANCE_RESULTS)/6_final.gds
 TOUCHUP_PLAN   := $(BUILD_DIR)/clock/balance_plan.tcl
 TOUCHUP_SPEF   := $(BUILD_DIR)/clock/balance.spef
+PORT_TRIM_PLAN := $(BUILD_DIR)/clock/port_trim.tcl
+TRIM_RESULTS   := $(LAYOUT_WORK)/results/asap7/cmc/trim
+TRIM_GDS       := $(TRIM_RESULTS)/6_final.gds
+TRIM_PLAN      := $(BUILD_DIR)/clock/trim_plan.tcl
+TRIM_SPEF      := $(BUILD_DIR)/clock/trim.spef
 HOLD_LIST      := $(BUILD_DIR)/clock/hold_list.tcl
 TOUCHUP_RESULTS := $(LAYOUT_WORK)/results/asap7/cmc/touchup
 TOUCHUP_GDS    := $(TOUCHUP_RESULTS)/6_final.gds
@@ -124,7 +129,8 @@ FINISH_INPUTS    = $(STAMP_DIR)/route.sum flow/route.mk flow/final_settings.tcl
 ECO_INPUTS       = $(STAMP_DIR)/finish.sum $(CLOCK_PLAN) flow/eco.mk flow/eco.tcl flow/clock_branches.tcl flow/repair_settings.tcl \
                    $(BUS_LAYER_INPUTS)
 BALANCE_INPUTS   = $(STAMP_DIR)/eco.sum $(BALANCE_PLAN)
-TOUCHUP_INPUTS   = $(STAMP_DIR)/balance.sum $(TOUCHUP_PLAN) $(HOLD_LIST)
+TRIM_INPUTS      = $(STAMP_DIR)/balance.sum $(TOUCHUP_PLAN) $(PORT_TRIM_PLAN)
+TOUCHUP_INPUTS   = $(STAMP_DIR)/trim.sum $(TRIM_PLAN) $(HOLD_LIST)
 
 .PHONY: FORCE
 FORCE:
@@ -156,6 +162,9 @@ $(STAMP_DIR)/eco.sum: $(CLOCK_PLAN) FORCE
 $(STAMP_DIR)/balance.sum: $(BALANCE_PLAN) FORCE
 	$(call write_stamp,$(BALANCE_INPUTS),)
 
+$(STAMP_DIR)/trim.sum: $(PORT_TRIM_PLAN) FORCE
+	$(call write_stamp,$(TRIM_INPUTS),)
+
 $(STAMP_DIR)/touchup.sum: $(HOLD_LIST) FORCE
 	$(call write_stamp,$(TOUCHUP_INPUTS),)
 
@@ -170,7 +179,7 @@ cts: $(CTS_DEF)
 groute: $(GROUTE_REPORT) $(CONGESTION_PNG)
 route: $(ROUTED_DEF)
 finish: $(FINISHED_GDS)
-eco: $(ECO_GDS) $(BALANCE_GDS) $(TOUCHUP_GDS)
+eco: $(ECO_GDS) $(BALANCE_GDS) $(TRIM_GDS) $(TOUCHUP_GDS)
 final: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG)
 
 $(FLOORPLAN_DEF): $(STAMP_DIR)/floorplan.sum
@@ -241,14 +250,14 @@ $(CLOCK_PLAN): $(FINISHED_GDS) flow/clock_plan.tcl flow/clock_branches.tcl
 	mv $@.new $@
 
 # One eco round in a flow variant of its own: name, results of the layout it
-# starts from, clock plan (empty for none), parasitics and hold list (empty
-# for none).
+# starts from, clock plan (empty for none), parasitics, hold list (empty for
+# none) and port trim plan (empty for none).
 define eco_round
 	@mkdir -p $(LAYOUT_WORK)/results/asap7/cmc/$(1)
 	rm -f $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_1_fill.odb $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_final.*
 	cp $(2)/6_final.odb $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_0_eco_source.odb
 	cp $(2)/6_1_fill.sdc $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_0_eco_source.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=$(1) CLOCK_PLAN=$(3) ECO_SPEF=$(4) HOLD_LIST=$(5) \
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) CLOCK_PLAN=$(3) ECO_SPEF=$(4) HOLD_LIST=$(5) PORT_TRIM=$(6) \
 	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	@test -s $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_1_fill.odb || { echo "the $(1) round wrote no database"; exit 1; }
 	$(FLOW_MAKE) FLOW_VARIANT=$(1) do-6_report
@@ -257,9 +266,11 @@ endef
 
 # The eco round applies the clock plan and repairs on the base layout's
 # parasitics, and the balance round does the same with a plan measured on
-# the eco round's layout. The touch-up round repairs what is left on the
-# parasitics of the balance round's layout, and changes nothing where
-# nothing is left.
+# the eco round's layout. The trim round resizes the clock drivers of port
+# registers that stand far from the mean arrival, on the parasitics of the
+# balance round's layout. The touch-up round repairs what is left on the
+# parasitics of the trim round's layout, and changes nothing where nothing
+# is left.
 $(ECO_GDS): $(STAMP_DIR)/eco.sum
 	@date +%s > $(STAMP_DIR)/eco.start
 	$(call eco_round,eco,$(LAYOUT_RESULTS),$(PROJECT_DIR)/$(CLOCK_PLAN),$(PROJECT_DIR)/$(CLOCK_SPEF),)
@@ -281,18 +292,63 @@ $(TOUCHUP_PLAN): $(BALANCE_GDS)
 	$(call CLOCK_MEASURE,$(BALANCE_RESULTS)/6_final.def,$@.new,$(TOUCHUP_SPEF),$(CLOCK_DIR)/balance_plan.log)
 	mv $@.new $@
 
+# Port register offsets under every size of their clock drivers, one session
+# a corner on the balance round's layout and parasitics, and the sizes chosen
+# from the three (flow/port_trim_plan.py): drivers whose port registers stand
+# over PORT_TRIM_START ps from the mean at some corner get the size with the
+# smallest worst offset, if it gains PORT_TRIM_GAIN ps and keeps the load
+# slew at TT under PORT_TRIM_SLEW_MAX ps. A second pass times the sizes again
+# with the first plan applied, since a resized leaf moves its siblings.
+# Arguments: corner name, Liberty corner, pass, first plan (empty for none).
+PORT_TRIM_SESSION = LAYOUT_DEF=$(BALANCE_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
+	TRIM_LIB_FILES="$(call corner_libs,$(2))" TRIM_CORNER=$(1) TRIM_SDC=$(FUNC_SDC) TRIM_SPEF=$(TOUCHUP_SPEF) \
+	TRIM_TABLE=$(CLOCK_DIR)/port_trim_$(3)_$(1).txt PORT_HOIST_MAX=$(PORT_HOIST_MAX) PORT_TRIM_APPLY=$(4) \
+	openroad -exit -no_init flow/port_trim.tcl > $(CLOCK_DIR)/port_trim_$(3)_$(1).log 2>&1
+
+PORT_TRIM_CORNERS = slow:SS typical:TT fast:FF
+
+# Arguments: pass, first plan (empty for none).
+port_trim_pass = rm -f $(foreach corner,$(PORT_TRIM_CORNERS),$(CLOCK_DIR)/port_trim_$(1)_$(word 1,$(subst :, ,$(corner))).txt); \
+	status=0; pids=""; \
+	$(foreach corner,$(PORT_TRIM_CORNERS),\
+	  { $(call PORT_TRIM_SESSION,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(1),$(2)); } & pids="$$pids $$!";) \
+	for job in $$pids; do wait $$job || status=1; done; \
+	grep -h '^port trim\|^FAIL' $(foreach corner,$(PORT_TRIM_CORNERS),$(CLOCK_DIR)/port_trim_$(1)_$(word 1,$(subst :, ,$(corner))).log); \
+	test $$status -eq 0
+
+port_trim_tables = $(foreach corner,$(PORT_TRIM_CORNERS),\
+	$(word 1,$(subst :, ,$(corner)))=$(CLOCK_DIR)/port_trim_$(1)_$(word 1,$(subst :, ,$(corner))).txt)
+
+$(PORT_TRIM_PLAN): $(TOUCHUP_PLAN) flow/port_trim.tcl flow/port_trim_plan.py flow/clock_sinks.tcl flow/eco.mk
+	@$(call port_trim_pass,first,)
+	python3 flow/port_trim_plan.py $(PORT_TRIM_START) $(PORT_TRIM_GAIN) $(PORT_TRIM_SLEW_MAX) $(CLOCK_DIR)/port_trim_first.tcl \
+	  $(call port_trim_tables,first)
+	@$(call port_trim_pass,second,$(PROJECT_DIR)/$(CLOCK_DIR)/port_trim_first.tcl)
+	python3 flow/port_trim_plan.py --after $(CLOCK_DIR)/port_trim_first.tcl $(PORT_TRIM_START) $(PORT_TRIM_GAIN) \
+	  $(PORT_TRIM_SLEW_MAX) $@.new $(call port_trim_tables,second)
+	mv $@.new $@
+
+$(TRIM_GDS): $(STAMP_DIR)/trim.sum
+	@date +%s > $(STAMP_DIR)/trim.start
+	$(call eco_round,trim,$(BALANCE_RESULTS),,$(PROJECT_DIR)/$(TOUCHUP_SPEF),,$(PROJECT_DIR)/$(PORT_TRIM_PLAN))
+	$(call time_stage,trim)
+
+$(TRIM_PLAN): $(TRIM_GDS)
+	$(call CLOCK_MEASURE,$(TRIM_RESULTS)/6_final.def,$@.new,$(TRIM_SPEF),$(CLOCK_DIR)/trim_plan.log)
+	mv $@.new $@
+
 # Hold at the fast corner on the same parasitics, timed the way sign-off
 # times it.
-$(HOLD_LIST): $(TOUCHUP_PLAN) flow/hold_list.tcl flow/eco.mk
-	LAYOUT_DEF=$(BALANCE_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" HOLD_LIB_FILES="$(call corner_libs,FF)" \
-	HOLD_SDC=$(FUNC_SDC) HOLD_SPEF=$(TOUCHUP_SPEF) HOLD_LIST=$@.new HOLD_LIST_MARGIN=$(HOLD_LIST_MARGIN) \
+$(HOLD_LIST): $(TRIM_PLAN) flow/hold_list.tcl flow/eco.mk
+	LAYOUT_DEF=$(TRIM_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" HOLD_LIB_FILES="$(call corner_libs,FF)" \
+	HOLD_SDC=$(FUNC_SDC) HOLD_SPEF=$(TRIM_SPEF) HOLD_LIST=$@.new HOLD_LIST_MARGIN=$(HOLD_LIST_MARGIN) \
 	openroad -exit -no_init flow/hold_list.tcl > $(CLOCK_DIR)/hold_list.log 2>&1 || { tail -5 $(CLOCK_DIR)/hold_list.log; exit 1; }
 	@grep '^hold list' $(CLOCK_DIR)/hold_list.log
 	mv $@.new $@
 
 $(TOUCHUP_GDS): $(STAMP_DIR)/touchup.sum
 	@date +%s > $(STAMP_DIR)/touchup.start
-	$(call eco_round,touchup,$(BALANCE_RESULTS),,$(PROJECT_DIR)/$(TOUCHUP_SPEF),$(PROJECT_DIR)/$(HOLD_LIST))
+	$(call eco_round,touchup,$(TRIM_RESULTS),,$(PROJECT_DIR)/$(TRIM_SPEF),$(PROJECT_DIR)/$(HOLD_LIST))
 	$(call time_stage,touchup)
 
 $(FINAL_GDS): $(TOUCHUP_GDS)
@@ -478,11 +534,15 @@ clean:
 # ---------------------------------------------------------------------------
 # Tests and continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: test-model model bench ci
+.PHONY: test-model test-flow model bench ci
 
 # The reference model's own tests.
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
+
+# The tests of the flow's own scripts.
+test-flow:
+	python3 -m pytest -q -p no:cacheprovider tests
 
 # The protocol models, outside continuous integration.
 model:
@@ -492,7 +552,8 @@ model:
 bench:
 	signoff run signoff/cmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Every landing: the bench on the RTL and on the ECO's patched copy, the flow
+# Every landing: the tests of the model and of the flow's scripts, the bench
+# on the RTL and on the ECO's patched copy, the flow
 # through placement with its checks, the equivalence of the placed netlist
 # and the early sign-off of the placement.
-ci: test-model bench eco-test-model eco-bench place check-floorplan check-floorplan-fault equivalence early
+ci: test-model test-flow bench eco-test-model eco-bench place check-floorplan check-floorplan-fault equivalence early

@@ -709,6 +709,21 @@ registers, so each port register's offset from that mean comes off its
 budget. Port registers therefore sit at their edge, and every output is
 driven straight from its register.
 
+After the branches are balanced, a trim round brings the port registers
+nearer the mean at all three corners. The offset of every port register is
+measured on the extracted layout at SS, TT and FF, each corner in a session
+of its own, under every size of the leaf buffer or gate that clocks it and
+of the buffer or gate above that. Where a port register stands more than
+8 ps from the mean at some corner, its driver takes the size with the
+smallest worst offset over the corners, if that gains at least 1 ps and
+keeps the slew at its loads within 48 ps at TT. A leaf buffer with at most
+four port registers may instead hand them up to the net that feeds it,
+behind the same gates, with its parent resized where no other port
+register lies below the parent. The branches do not track across corners
+alike (a gated branch with a long trunk comes later at FF, a tap branch
+with more cells later at SS), so a branch plan balanced at SS alone left
+port registers up to 13.6 ps from the mean at FF.
+
 11. Modes and scan
 ==================
 

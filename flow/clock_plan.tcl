@@ -57,35 +57,61 @@ set step [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $dela
 # Plan
 # ---------------------------------------------------------------------------
 # No branch can come earlier than the latest arrival that a branch reaches
-# with all its delay buffers taken out. From there up to one delay step later,
-# the target is the arrival that leaves the smallest spread of branch means.
+# with all its delay buffers taken out. From there up to one delay step
+# later, every target leaves about one step of spread between the branch
+# means, since each branch moves by whole steps; the plan takes the target
+# with the fewest buffer changes among those within 1 ps of
+# the least spread, since every change lands off its step by some ps. Taking
+# the first target of the least spread instead let the balance round of
+# a first layout of release 1.3 remove 87 delay buffers, and the tap branches
+# then spread over 44 ps (below).
+#
+# The delay buffer ahead of a trunk tap stays: it stands on the tap's trunk
+# net, and taking it out of clock_tap_1 left that tap 1 ps earlier and
+# clock_tap_0 25 ps later, since the tap's wire then joined the trunk.
+set plan_spread_slack 1.0
+
 proc planned_means {means chains target step} {
     set plan {}
     set planned {}
+    set changes 0
     dict for {name mean} $means {
         set change [expr {round(($target - $mean) / $step)}]
         set change [expr {max($change, -[dict get $chains $name])}]
         if {$change != 0} {
             dict set plan $name $change
+            incr changes [expr {abs($change)}]
         }
         lappend planned [expr {$mean + $change * $step}]
     }
-    list $plan $planned
+    list $plan $planned $changes
+}
+
+set removable {}
+dict for {name count} $chains {
+    dict set removable $name [expr {[string match clock_tap_* $name] ? 0 : $count}]
 }
 
 set floor -1e9
 dict for {name mean} $means {
-    set floor [expr {max($floor, $mean - [dict get $chains $name] * $step)}]
+    set floor [expr {max($floor, $mean - [dict get $removable $name] * $step)}]
 }
+set candidates {}
 set best_spread 1e9
 for {set offset 0.0} {$offset < $step} {set offset [expr {$offset + 0.5}]} {
-    lassign [planned_means $means $chains [expr {$floor + $offset}] $step] candidate values
+    lassign [planned_means $means $removable [expr {$floor + $offset}] $step] candidate values changes
     set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    if {$spread < $best_spread - 0.1} {
-        set best_spread $spread
+    lappend candidates [list $spread $changes $candidate $values [expr {$floor + $offset}]]
+    set best_spread [expr {min($best_spread, $spread)}]
+}
+set fewest 1e9
+foreach entry $candidates {
+    lassign $entry spread changes candidate values candidate_target
+    if {$spread <= $best_spread + $plan_spread_slack && $changes < $fewest} {
+        set fewest $changes
         set plan $candidate
         set planned $values
-        set target [expr {$floor + $offset}]
+        set target $candidate_target
     }
 }
 dict for {name mean} $means {

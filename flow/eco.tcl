@@ -3,8 +3,8 @@
 # ===========================================================================
 # Reads a finished layout and writes the filled database of the round, which
 # the final report and the GDS then take up. A clock plan and a list of hold
-# misses, both measured in OpenROAD on the extracted layout, are applied
-# first where the round has them. With neither and nothing to repair the
+# misses, and a port register trim, all measured in OpenROAD on the
+# extracted layout, are applied first where the round has them. With neither and nothing to repair the
 # database is written as it was read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -22,6 +22,11 @@ if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
 set hold_pins {}
 if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
     source $::env(HOLD_LIST)
+}
+set port_trim {}
+set port_hoist {}
+if {[info exists ::env(PORT_TRIM)] && $::env(PORT_TRIM) ne ""} {
+    source $::env(PORT_TRIM)
 }
 
 # The repairs are timed on the parasitics that the clock plan extracted, the
@@ -49,8 +54,10 @@ report_worst_slack -min
 utl::info FLW 981 "before the eco: $setup_ends setup, $hold_ends hold, $slew_pins slew and $cap_pins capacitance misses"
 
 utl::info FLW 985 "clock plan: [dict size $clock_plan] branches to change, [llength $hold_pins] listed hold misses"
+utl::info FLW 1011 "port trim: [dict size $port_trim] clock drivers to resize, [dict size $port_hoist] to hand their port registers up"
 
-if {$setup_ends + $hold_ends + $slew_pins + $cap_pins + [dict size $clock_plan] + [llength $hold_pins] == 0} {
+if {$setup_ends + $hold_ends + $slew_pins + $cap_pins + [dict size $clock_plan] + [llength $hold_pins]
+        + [dict size $port_trim] + [dict size $port_hoist] == 0} {
     utl::info FLW 982 "nothing to repair, the layout stays as it is"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -126,6 +133,48 @@ dict for {name change} $clock_plan {
     }
 }
 utl::info FLW 987 "clock plan applied: $added delay buffers added, $removed removed"
+
+# Port trim: clock drivers of port registers resized.
+# A second pass may take a driver back to the size it had.
+set resized 0
+dict for {name master} $port_trim {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1012 "the port trim names $name, which the layout lacks"
+    }
+    if {[[$inst getMaster] getName] eq $master} {
+        utl::info FLW 1013 "the port trim leaves $name at its size $master"
+        continue
+    }
+    replace_cell [get_cells $name] $master
+    incr resized
+}
+# Port registers handed up from a leaf buffer to the net that feeds it.
+set hoisted 0
+dict for {name pins} $port_hoist {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        utl::error FLW 1015 "the port trim hands up the registers of $name, which is no buffer of the layout"
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach pin $pins {
+        set sta_pin [get_pins -quiet $pin]
+        if {[llength $sta_pin] != 1} {
+            utl::error FLW 1016 "the port trim names clock pin $pin, which the layout lacks"
+        }
+        set iterm [sta::sta_to_db_pin $sta_pin]
+        if {[$iterm getNet] ne $output_net} {
+            utl::error FLW 1017 "clock pin $pin is not on the output of $name"
+        }
+        $iterm disconnect
+        $iterm connect $input_net
+        incr hoisted
+    }
+}
+if {$resized + $hoisted} {
+    utl::info FLW 1014 "port trim applied: $resized clock drivers resized, $hoisted port registers handed up"
+}
 
 # Hold misses that sign-off's timer finds and this one does not get a buffer
 # ahead of the endpoint.

@@ -14,6 +14,15 @@ foreach lib $::env(HOLD_LIB_FILES) {
     read_liberty $lib
 }
 read_def $::env(LAYOUT_DEF)
+
+# The parasitics are read before the constraints, as sign-off reads them,
+# since the constraints choose the register at the mean clock arrival that
+# the port budgets count from. Read after them, the reference was chosen on
+# unwired arrivals: on a first layout of release 1.3 sign-off then read
+# +5.8 ps of hold at FF on an L2 input that this list had passed at 14 ps.
+# They are read again after the constraints, as sign-off does, so that every
+# net's reduced model holds the constraints' loads.
+read_spef $::env(HOLD_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 read_spef $::env(HOLD_SPEF)
