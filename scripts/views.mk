@@ -13,9 +13,10 @@ VIEWS_DIR        ?= build/views
 VIEWS_WORK       ?= $(VIEWS_DIR)_work
 VIEWS_THREADS    ?= 4
 
-# Committed views that a rebuild must equal: those of release 1.1 for the
-# frozen layout, the hand-off views in views/ for the ECO layout
-VIEWS_COMMITTED  ?= views/release_1_1
+# Committed views that a rebuild must equal: those in views/base/ for the
+# base layout that the ECO starts from, the hand-off views in views/ for the
+# ECO layout
+VIEWS_COMMITTED  ?= views/base
 
 ifeq ($(VIEWS_SOURCE_DIR),)
 VIEWS_DEF := $(FINAL_DEF)

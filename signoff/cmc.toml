@@ -45,19 +45,19 @@ reason = "scan flops are swapped in after the floorplan and stitched into 8 chai
 [power]
 workload = "test=workload"
 
-# views of release 1.1, the start of the ECO, rebuilt by make views
+# views of the base layout, the start of the ECO, rebuilt by make views
 [[rebuilt]]
-committed = "views/release_1_1/cmc.lef"
+committed = "views/base/cmc.lef"
 built     = "build/views/cmc.lef"
 
 [[rebuilt]]
-committed = "views/release_1_1/cmc_*.lib"
+committed = "views/base/cmc_*.lib"
 built     = "build/views/cmc_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_1/cmc_*.sdc"
+committed = "views/base/cmc_*.sdc"
 built     = "build/views/cmc_*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_1/cmc_pins.txt"
+committed = "views/base/cmc_pins.txt"
 built     = "build/views/cmc_pins.txt"

@@ -46,17 +46,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # register as reference pin is timed from these times, so the input delays
 # below add them and the output delays subtract them.
 # The registers are:
-#   SS  u_packer.cmd[34]$_DFFE_PP_/CLK
-#   TT  u_merge.touched[5][5]$_DFFE_PP_/CLK
-#   FF  u_merge.pending[3][4]$_DFFE_PP_/CLK
+#   SS  u_packer.g_row[11].data[37]$_DFF_P_/CLK
+#   TT  u_wq.u_queue.g_flop[0].entry[191]$_DFF_P_/CLK
+#   FF  u_wq.head_tile[21]$_DFFE_PP_/CLK
 # Set cmc_corner to SS, TT or FF before this file is read.
 if {![info exists ::cmc_corner] || $::cmc_corner ni {SS TT FF}} {
     error "cmc_func.sdc: set cmc_corner to SS, TT or FF before reading it"
 }
 set reference_arrival {
-    SS {236.7 276.0}
-    TT {192.0 222.5}
-    FF {168.6 194.4}
+    SS {226.6 269.0}
+    TT {184.9 217.2}
+    FF {164.2 189.3}
 }
 lassign [dict get $reference_arrival $::cmc_corner] early late
 

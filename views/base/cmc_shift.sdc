@@ -46,17 +46,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # register as reference pin is timed from these times, so the input delays
 # below add them and the output delays subtract them.
 # The registers are:
-#   SS  u_packer.cmd[24]$_DFFE_PP_/CLK
-#   TT  u_bank1.command_data[37]$_DFFE_PP_/CLK
-#   FF  u_xbar_pipe.stage_west[94]$_DFF_P_/CLK
+#   SS  u_station_return.g_plain.stage_data[59]$_DFF_P_/CLK
+#   TT  u_merge.old_data[4][157]$_DFFE_PP_/CLK
+#   FF  u_merge.old_rows[19][0]$_DFFE_PP_/CLK
 # Set cmc_corner to SS, TT or FF before this file is read.
 if {![info exists ::cmc_corner] || $::cmc_corner ni {SS TT FF}} {
     error "cmc_shift.sdc: set cmc_corner to SS, TT or FF before reading it"
 }
 set reference_arrival {
-    SS {236.7 276.0}
-    TT {190.5 221.0}
-    FF {166.4 191.6}
+    SS {226.6 265.2}
+    TT {183.9 212.6}
+    FF {160.9 185.6}
 }
 lassign [dict get $reference_arrival $::cmc_corner] early late
 
