@@ -250,6 +250,36 @@ short record in this folder.
      - 0 beyond a stock block's
      - 53.9
      - ``r20_release_1_2``
+   * - 23
+     - eco rounds at 16 ps setup and 14 ps hold list margin, port register trim round, restarted from release 1.1's finished layout
+     - balance round; stopped: the plan took out 87 delay buffers and the branch means spread over 44 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r23_release_1_3``
+   * - 24
+     - 23 with the plan's fewest-changes target and no delay buffer taken out ahead of a trunk tap
+     - final base layout, sign-off slack and clocks
+     - +16.7 sign-off
+     - 0
+     - +5.8 (FF)
+     - -
+     - -
+     - -
+     - ``r23_release_1_3``
+   * - 25
+     - 24 with the trim's second pass and the hold list reading parasitics before constraints (fd2f1ef)
+     - base and ECO layouts, views, full sign-off of both with ``--record`` in the working build
+     - +18.5 sign-off
+     - 0
+     - +13.5 (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.8
+     - ``r23_release_1_3``
 
 2. Sizing runs
 ==============
