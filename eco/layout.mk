@@ -47,9 +47,10 @@ eco-patch: $(ECO_PATCH)
 # ---------------------------------------------------------------------------
 ECO_THREADS ?= 8
 
-# Setup slack in ps that the round keeps on its routed, extracted layout by
-# threshold swaps. On release 1.1 the flow's final report read 13 ps below
-# sign-off (-2.1 ps against +10.9).
+# Setup slack in ps that the round aims for on its routed, extracted layout,
+# by threshold swaps and then by sizing the patch's own cells. The flow's
+# final report read 13 ps below sign-off on release 1.1 (-2.1 ps against
+# +10.9) and 19 ps below on run 25's base (-18.5 against +0.4).
 export ECO_ROUTED_SETUP_MARGIN = 2
 
 # A kept net of a smallest driver with at least this many new loads gives

@@ -652,50 +652,59 @@ global_route -end_incremental
 # touch is therefore held: its wire is detached and its shapes stand as
 # special wires, which the router keeps as obstacles and never reroutes.
 # After the route the special wires go and the kept wire is attached again.
-set held_clock {}
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]] || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
+proc hold_clock_wiring {touched} {
+    global block
+    set held_clock {}
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]] || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set box [$via getBBox]
+                odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+                    [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
             }
-            set box [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
-                [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                [$shape xMax] [$shape yMax] NONE
         }
+        $wire detach
+        $net setSpecial
+        lappend held_clock $net $wire
     }
-    $wire detach
-    $net setSpecial
-    lappend held_clock $net $wire
+    utl::info FLW 996 "[expr {[llength $held_clock] / 2}] untouched clock nets held as special wiring during the route"
+    return $held_clock
 }
-utl::info FLW 996 "[expr {[llength $held_clock] / 2}] untouched clock nets held as special wiring during the route"
+
+proc release_clock_wiring {held_clock} {
+    foreach {net wire} $held_clock {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        if {[$net getWire] ne "NULL"} {
+            utl::error FLW 997 "the router wired held net [$net getName]"
+        }
+        $wire attach $net
+        $net clearSpecial
+    }
+}
+
+set held_clock [hold_clock_wiring $touched]
 
 # ---------------------------------------------------------------------------
 # Detailed route and fill
 # ---------------------------------------------------------------------------
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
-
-foreach {net wire} $held_clock {
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-    }
-    if {[$net getWire] ne "NULL"} {
-        utl::error FLW 997 "the router wired held net [$net getName]"
-    }
-    $wire attach $net
-    $net clearSpecial
-}
+release_clock_wiring $held_clock
 
 # ---------------------------------------------------------------------------
 # Threshold swaps on the routed layout
@@ -744,6 +753,116 @@ foreach name $swapped {
     }
 }
 utl::info FLW 993 "[llength $swapped] cells made SLVT on the routed layout, $kept_swapped of them kept cells"
+
+# ---------------------------------------------------------------------------
+# Sizing of the patch on the routed layout
+# ---------------------------------------------------------------------------
+# Threshold swaps end where every cell of a late path is SLVT already: in
+# run 25 a path through 14 patch gates stayed at -17.9 ps in this session's
+# timing and read +0.4 ps at sign-off. Setup repair then sizes the patch's
+# own cells on the extracted wires, with every kept cell and net
+# untouchable, and adds no buffer. Resized cells are legalized among locked
+# neighbours, their nets are routed again with the untouched clock wiring
+# held, and the layout is extracted anew. Threshold swaps keep footprint
+# and pins, so their nets keep their wires.
+proc cell_function {master} {
+    if {[regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} $master -> function]} {
+        return $function
+    }
+    return $master
+}
+
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$worst < $::env(ECO_ROUTED_SETUP_MARGIN)} {
+    set patch_masters {}
+    set kept_objects {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match FILLER* $name]} continue
+        if {[dict exists $before $name]} {
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend kept_objects $inst
+            }
+        } else {
+            dict set patch_masters $name [[$inst getMaster] getName]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $wiring [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept_objects $net
+        }
+    }
+    repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_cell_moves -skip_placing_again \
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_remap -skip_last_gasp -copy_registers off
+    foreach object $kept_objects {
+        $object setDoNotTouch 0
+    }
+
+    set resized {}
+    set swapped_only 0
+    dict for {name master} $patch_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 1021 "routed sizing removed patch cell $name"
+        }
+        set now [[$inst getMaster] getName]
+        if {$now eq $master} continue
+        if {[cell_function $now] eq [cell_function $master]} {
+            incr swapped_only
+        } else {
+            lappend resized $inst
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] && ![dict exists $patch_masters [$inst getName]]
+            && ![string match FILLER* [$inst getName]]} {
+            utl::error FLW 1022 "routed sizing added cell [$inst getName]"
+        }
+    }
+    utl::info FLW 1023 "routed sizing: [llength $resized] patch cells resized, $swapped_only given another threshold"
+
+    if {[llength $resized]} {
+        global_route -start_incremental
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        set rerouted {}
+        foreach inst $resized {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set rerouted [$net getName] $net
+                }
+            }
+        }
+        foreach net [dict values $rerouted] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        set held_clock [hold_clock_wiring $rerouted]
+        detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_sizing_drc.rpt -verbose 1
+        release_clock_wiring $held_clock
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(RESULTS_DIR)/7_eco_patch.spef
+        read_spef $::env(RESULTS_DIR)/7_eco_patch.spef
+        utl::info FLW 1024 "[dict size $rerouted] nets of resized patch cells routed again"
+    }
+    utl::info FLW 1025 "worst slack after routed sizing [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
