@@ -59,29 +59,30 @@ For the top, release 1.2 changes the following, and nothing else.
   release 1.1 to 0.1 ps (section 5.3). The Liberty views were written again
   from the new layout.
 
-1.2 Release 1.3 candidate
--------------------------
+1.2 Release 1.3
+---------------
 
-The release 1.3 candidate (commit 4b024b0) has release 1.2's function,
+Release 1.3 has release 1.2's function,
 pins, outline, macros, grid and LEF view. Only the eco rounds at the end of
 the base flow changed: they repair setup and hold with larger margins, and
 a trim round resizes the clock drivers of port registers that stood far
 from the mean arrival at some corner (Berehynia-CMC specification, section
-10). The encode disable ECO was rebuilt on the new base layout. The
-candidate was built and signed off in the working build (run 25 of the run
-table, ``--record``); its release run from a clean clone and a second clean
-build have not been run, so release 1.2 stays the hand-off until they
-pass. For the top it changes the following, measured in run 25 on the ECO
-layout (base layout in brackets).
+10). The encode disable ECO was rebuilt on the new base layout, and its
+patch round now sizes the patch's own cells on the routed layout. Both
+layouts were built and signed off in the working build (runs 25 and 26 of
+the run table, ``--record``); the release run from a clean checkout and a
+second clean build follow the release commit. For the top it changes the
+following against release 1.2, measured in run 26 on the ECO layout (base
+layout, run 25, in brackets).
 
 * The worst port register offset from the mean clock arrival falls to
-  10.5 ps (9.7) from 14.9 ps in release 1.2, so every port
+  10.4 ps (9.7) from 14.9 ps in release 1.2, so every port
   budget of section 5 loses less inside the block.
 * The mean clock arrival falls by about 9 ps at SS (to 248.6 ps,
   247.8), since the branch plan now adds fewer delay buffers; the
   skew is 40.7 ps at SS (38.9).
-* Worst setup at SS is +0.4 ps (+18.5) and worst hold at FF
-  +12.3 ps (+13.5), against +11.0 and +11.7 ps in release 1.2.
+* Worst setup at SS is +14.2 ps (+18.5) and worst hold at FF
+  +12.9 ps (+13.5), against +11.0 and +11.7 ps in release 1.2.
 * The Liberty and constraints views were written again; the LEF and the
   pin order are byte for byte release 1.2's.
 
@@ -608,8 +609,7 @@ again with them and its views written again.
 ``make views`` writes the views of the signed-off layout into
 ``build/views``. The text views that the top reads (LEF, Liberty, pin order
 and constraints) are also committed under ``views/``. On the main line
-they are the release 1.3 candidate's, written from its ECO layout in run
-25, and ``views/checksums.txt`` holds the SHA-256 of every view; the views
+they are release 1.3's, written from its ECO layout in run 26, and ``views/checksums.txt`` holds the SHA-256 of every view; the views
 of its base layout stand in ``views/base``. Release 1.2's views are those of
 its commit, a0bb8e9 (``views/`` there, with release 1.1's in
 ``views/release_1_1``). The LEF and pin order of every release are equal.
@@ -643,9 +643,10 @@ SPEF views are written with fixed dates, so the three SPEF files are equal
 and a view rebuilt from the same commit equals its committed checksum byte
 for byte. Every view that sign-off runs 21 and 22 rebuilt equals the
 committed checksums of release 1.2, and every view of release 1.1 that they
-rebuilt equals those of ``views/release_1_1`` of that commit. Run 25's views
-of the candidate equal the checksums committed from them; no second build
-has compared them.
+rebuilt equals those of ``views/release_1_1`` of that commit. The views of
+release 1.3 in ``views/base`` (run 25) and ``views`` (run 26) equal the
+checksums committed from them; the second clean build that compares them
+follows the release commit.
 
 11.2 Checks of the views
 ------------------------

@@ -280,6 +280,16 @@ short record in this folder.
      - 0 beyond a stock block's
      - 53.8
      - ``r23_release_1_3``
+   * - 26
+     - ECO of 25 with the patch's own cells sized on the routed layout (553cbee)
+     - ECO layout and views, its full sign-off with ``--record`` in the working build
+     - +14.2 sign-off
+     - 0
+     - +12.9 (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.9
+     - ``r26_release_1_3``
 
 2. Sizing runs
 ==============

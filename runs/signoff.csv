@@ -17,15 +17,15 @@ cmc,wire_length_um,1.34301e+06
 cmc_eco,bench_cycles,4898
 cmc_eco,bench_read_sectors_per_cycle,1
 cmc_eco,bench_write_sectors_per_cycle,1
-cmc_eco,cell_area_um2,16214.7
+cmc_eco,cell_area_um2,16215.1
 cmc_eco,core_area_um2,50075.7
 cmc_eco,die_area_um2,51390.3
 cmc_eco,excepted_endpoints,0
 cmc_eco,exceptions,2
-cmc_eco,hold_slack_ns,0.012282
+cmc_eco,hold_slack_ns,0.012863
 cmc_eco,period_ns,0.888
 cmc_eco,power_mw,141.889
-cmc_eco,setup_slack_ns,0.000379
+cmc_eco,setup_slack_ns,0.014183
 cmc_eco,synth_cells,71913
 cmc_eco,timed_endpoints,92632
 cmc_eco,wire_length_um,1.35162e+06

@@ -1,0 +1,223 @@
+.. ===========================================================================
+.. r26_release_1_3.rst : release 1.3, the ECO's setup margin won back
+.. ===========================================================================
+
+=====================================================================
+Run 26: release 1.3, the patch sized on the routed layout
+=====================================================================
+
+1. Runs
+=======
+
+Release 1.3 is the base layout of run 25 (release 1.1's function, on the
+eco rounds of the block specification, section 10) and the encode disable
+ECO built on it. Run 25 left the ECO layout at +0.4 ps of setup at SS
+(record of runs 23 to 25, section 3). Only the ECO's patch round changed
+since (commit 553cbee); the base flow, its inputs and its layout are run
+25's, and its final DEF is again 0ff47982.
+
+Run 26 (ECO layout with routed sizing)
+   Commit 553cbee in the working build. ``make eco-layout`` (8 threads, 6
+   minutes), ``make eco-views``, then ``signoff run signoff/cmc_eco.toml
+   --only slack,clocks,frozen`` (stopped by hand after slack and frozen had
+   passed, since the full run came next) and ``make eco-signoff
+   SIGNOFF_ARGS=--record SIGNOFF_CORES=4`` with the new views copied into
+   ``views/``. The base layout was not signed off again: its DEF, GDS and
+   views are run 25's, byte for byte, and ``runs/signoff.csv`` keeps run
+   25's rows for ``cmc``.
+
+The release run from a clean checkout and the second clean build of the
+release commit are recorded in section 7.
+
+2. Change: sizing of the patch on the routed layout
+===================================================
+
+The worst path of run 25's ECO layout ran from ``u_expander.credit_count[2]``
+through seven kept gates and 14 of the patch's gates to
+``u_rq.u_queue.macro_unread[6]``; its launch clock arrives 50 ps after its
+capture clock (``clock_tap_4`` has two delay buffers, ``clock_tap_5`` one).
+The patch round repairs setup at placement, where its estimate read the
+kept logic up to 77 ps worse than routed (``u_l2_port.unissued`` at
+-59 ps), and then gives the cells of late routed paths their SLVT twins.
+The swaps stopped at -17.9 ps on the round's own timing, since every cell
+of the path was SLVT already.
+
+``flow/eco_patch.tcl`` now sizes the patch's own cells on the extracted
+wires after the swaps, while the worst slack is under
+``ECO_ROUTED_SETUP_MARGIN`` (2 ps): setup repair with every kept cell and
+net untouchable, and with no buffers, no buffer removal, no pin swaps, no
+rebuilt logic and no change to the clock tree. The resized cells are
+legalized among locked neighbours, their nets are routed again with the
+untouched clock wiring held as special wiring (the same two procedures
+serve both routes), and the layout is extracted again. A cell that the
+repair would add or remove stops the round (FLW-1021, FLW-1022).
+
+.. code-block:: text
+
+   [INFO FLW-0992] round 0: 25 cells on late paths made SLVT, worst slack -17.92 ps
+   [INFO FLW-0992] round 1: 10 cells on late paths made SLVT, worst slack -17.92 ps
+   [INFO FLW-0993] 35 cells made SLVT on the routed layout, 31 of them kept cells
+   [INFO FLW-1023] routed sizing: 6 patch cells resized, 2 given another threshold
+   [INFO FLW-1024] 18 nets of resized patch cells routed again
+   [INFO FLW-1025] worst slack after routed sizing -2.69 ps
+   [INFO FLW-0975] cells: 357 added, 0 removed, 31 resized, 0 moved, fill aside
+
+The flow's final report of the round read -3.22 ps (run 25: -18.54 ps);
+sign-off read the same path at +14.2 ps. The detailed route of the
+resized cells' nets ended with no violation.
+
+==============================  ============  ============
+Figure (ECO layout, sign-off)   Run 25        Run 26
+==============================  ============  ============
+Setup slack, func SS            +0.4 ps       +14.2 ps
+Setup slack, func TT            +194.7 ps     +196.0 ps
+Setup slack, func FF            +264.5 ps     +262.9 ps
+Hold slack, func FF             +12.3 ps      +12.9 ps
+Hold slack, func SS             +30.7 ps      +30.7 ps
+Port register offset            10.5 ps       10.4 ps
+Clock skew                      40.7 ps       40.7 ps
+Clock slew, TT                  45.3 ps       45.3 ps
+Static drop, VDD                1.336%        1.336%
+Power, workload at TT           141.9 mW      141.9 mW
+Cells added, resized, moved     357, 31, 0    357, 31, 0
+Nets rerouted                   1,280         1,296
+==============================  ============  ============
+
+3. The ECO's clock skew
+=======================
+
+The ECO layout's skew stays 40.7 ps at SS, 1.5 ps over release 1.0's
+39.2 ps, and 1.8 ps over the base layout's 38.9 ps. The earliest and the
+latest sink are those of the base layout (``u_station_write.g_skid.main_data[88]``
+and ``u_packer.g_row[1].data[79]``). A stage table of the latest sink on
+the ECO layout (``flow/clock_stages.tcl`` on the own clock report's
+parasitics, run by hand) differs from the base layout's in one stage: the
+wire of the east gate root, ``clock_gate_east_net``, takes 70.6 ps against
+69.1 ps. Its wiring in the two final DEFs is the same line for line; its
+capacitance in the extracted parasitics rose from 39.13 to 40.09 fF, of
+which 2.01 fF is coupling to net ``_020473_``, which had none before.
+
+``_020473_`` is the output of ``u_dram_port.tag_store[66][1]``, which now
+also feeds the scan input of the new flop ``u_cfg.disable_register[1]``.
+The patch round puts a new flop on a shortest scan chain, so that chain
+lengths still differ by one flop at most, ahead of that chain's flop
+nearest to it. The two shortest chains, 6 and 7, lie in the east of the
+core, and the new flops stand at x = 276 and 281 um beside the logic that
+they join; the nearest flop of chain 7 stands at x = 359 um. The stitch
+wire runs 43 um on M6 beside the east trunk's M6 run (0.22 um from its
+edge). The trunk is held during the ECO's route, and no rule keeps a new
+wire from running beside it.
+
+This was found after run 26 was signed off and is not fixed. A fix would
+keep the ECO's new wires off the trunk's tracks while it is routed, or
+place the new flops nearer their chain; either changes the ECO layout.
+
+4. Figures against the floor
+============================
+
+Release 1.0's figures are the floor. The base layout is run 25's; the ECO
+layout is run 26's (sign-off ``--record`` and the own checks of the same
+``make eco-signoff``).
+
+=================================  ===========  ============  ============  =====
+Figure                             Release 1.0  Base (r25)    ECO (r26)     Kept
+=================================  ===========  ============  ============  =====
+Setup slack, func SS               +13.4 ps     +18.5 ps      +14.2 ps      both
+Hold slack, func FF                +12.1 ps     +13.5 ps      +12.9 ps      both
+Static drop, VDD                   1.555%       1.336%        1.336%        both
+Port register offset (sign-off)    10.9 ps      9.7 ps        10.4 ps       both
+Insertion delay, SS (own report)   287.0 ps     271.2 ps      273.0 ps      both
+Clock skew (sign-off)              39.2 ps      38.9 ps       40.7 ps       base
+Clock slew, TT (sign-off)          58.7 ps      45.3 ps       45.3 ps       both
+Utilization (own check)            53.8%        53.8%         53.9%         base
+Bus plan (own check)               every rule,  every rule,   every rule,   see the
+                                   89.8 um      89.9 um       89.9 um       record of run 25
+=================================  ===========  ============  ============  =====
+
+The ECO adds 357 cells in free sites, so its utilization is 0.1 point over
+the base layout's; release 1.2's ECO did the same on release 1.1.
+
+5. Ten worst setup endpoints at SS
+==================================
+
+The ten worst setup endpoints of the base layout at SS are those of the
+record of runs 23 to 25, section 5: the same layout. The ECO layout's are
+given in the following table (``flow/worst_endpoints.tcl``, OpenSTA on the
+own clock report's extracted parasitics of run 26, the SS corner with the
+constraints' derates and uncertainty, run by hand).
+
+=============================================  ========  ============================================
+Endpoint                                       Slack     Class
+=============================================  ========  ============================================
+``u_rq.u_queue.macro_unread[6]``               +14.18    expander credit count through the patch's
+                                                         encode logic to the read queue's macro flag
+``u_l2_port.unissued``                         +17.89    L2 port request entries to the issue state
+``u_l2_port.issue_select[4]``                  +19.78    L2 port request entries to the issue select
+``u_l2_port.issue_pointer[0]``                 +19.90    L2 port request entries to the issue pointer
+``u_l2_port.issue_select[1]``                  +20.01    same
+``u_l2_port.issue_pointer[1]``                 +20.04    same
+``u_l2_port.issue_select[5]``                  +20.07    same
+``u_l2_port.issue_select[2]``                  +20.17    same
+``u_l2_port.issue_select[0]``                  +20.36    same
+``u_l2_port.issue_select[3]``                  +20.55    same
+=============================================  ========  ============================================
+
+The patch's path leads; the L2 port's issue paths, which lead on the base
+layout (+18.45 to +21.12 ps), read 0.56 to 0.63 ps less on the ECO layout.
+
+6. Sign-off of run 26
+=====================
+
+``make eco-signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=4`` in the working
+build of commit 553cbee, with the views of the new ECO layout in
+``views/``, gave the following verdict and renewed the ``cmc_eco`` rows of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS cmc_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen check passed with 0 cells moved, 357 added, 0 removed, 31
+resized and 1,296 nets rerouted, within its goals (390 and 1,500). The
+``cmc_eco`` rows of ``runs/signoff.csv`` changed in three figures: setup
+slack 0.000379 to 0.014183 ns, hold slack 0.012282 to 0.012863 ns and cell
+area 16,214.7 to 16,215.1 um2.
+
+Every own check of the ECO layout passed: the clock report at SS, TT and
+FF (insertion 273.0, 224.5 and 200.0 ps, skew 40.7, 38.3 and 38.5 ps), the
+floorplan check, the bus plan (longest unbuffered run 89.9 um), the SLVT
+share, utilization (53.9%), the netlist latencies (5, 5 and 3 cycles),
+scan shift through the 8 chains of 2,710 flops, the four-state run, and
+the views' checks (pins, Liberty models against the netlist, latency, and
+the checksums of ``views/``).
+
+7. Release run and second build
+===============================
+
+The release commit holds the views of this run in ``views/`` and
+``views/base/`` and the renewed ``runs/signoff.csv``. Its release run
+(``--release``) from a clean checkout and a second clean build of it come
+after it; this section gives them once they have run.
+
+8. Not done and weaknesses
+==========================
+
+* The ECO layout's clock skew is 40.7 ps at SS, 1.5 ps over release 1.0's
+  floor, from a scan stitch wire of the patch beside the east trunk
+  (section 3). The base layout keeps the floor (38.9 ps).
+* The routed sizing aims at 2 ps on the round's own timing, whose final
+  report read 17.4 ps under sign-off on this layout (-3.2 against +14.2 ps);
+  the margin at sign-off rests on that offset, which was 13 ps on release
+  1.1, and its cause was not traced.
+* The three legalization steps of ``flow/eco_patch.tcl`` repeat the same
+  lock, legalize and unlock lines (``duplicates`` lists the new one beside
+  the first); they were left as they are so that the patch round's script
+  stays the one that built run 26.
+* Earlier points stand as the record of runs 23 to 25, section 7, lists
+  them, except the ECO's setup margin, which this run mends, and the
+  ECO's rise of clock arrivals near the patch, whose cause section 3 gives:
+  the trim plan's log line, the smaller gate clone that holds the latest
+  sink and the worst clock slew, the trim's timing of a hoisted register
+  without its new wire, the eco rounds' first reference register, the
+  repeated layout-loading lines, the VSS half-pitch strap that was not
+  built (VSS drop 0.985%), and the bus plan's longest run of 89.9 um.

@@ -12,10 +12,10 @@ return bus through three pipeline stations. It is one flat ASAP7 block with
 
 ![Routed layout of cmc](doc/images/cmc_routed.png)
 
-The picture is the routed layout (448 by 112 um core) of the release 1.3
-candidate's ECO layout, final DEF e711f288, drawn by `flow/draw_layout.tcl`
-(`make eco-picture`) from the working build of run 25 and reduced to 1200
-pixels and 64 colours. Supply wires are left out. The second picture shows
+The picture is the routed layout (448 by 112 um core) of release 1.3's ECO
+layout, final DEF 66f2481d, drawn by `flow/draw_layout.tcl` (`make
+eco-picture`) from the working build of run 26 and reduced to 1200 pixels
+and 64 colours. Supply wires are left out. The second picture shows
 the macros and, highlighted, the 357 cells that the encode disable ECO added
 to the new base layout.
 
@@ -25,7 +25,7 @@ to the new base layout.
 
 | Release | Commit | Layout | What it is |
 |---|---|---|---|
-| 1.3 candidate | 4b024b0 | base final DEF 0ff47982, ECO final DEF e711f288 | release 1.1's flow with new eco rounds (larger setup and hold margins, a port register trim round), which wins back release 1.0's margins, and the encode disable ECO rebuilt on it; the views in `views/base/` and `views/`. Signed off in the working build (run 25); its release run from a clean clone and a second clean build are open |
+| 1.3 | the commit "Release 1.3" | base final DEF 0ff47982, ECO final DEF 66f2481d | release 1.1's flow with new eco rounds (larger setup and hold margins, a port register trim round), which wins back release 1.0's margins, and the encode disable ECO rebuilt on it with its patch sized on the routed layout; the views in `views/base/` and `views/`. Signed off in the working build (runs 25 and 26); its release run from a clean checkout and a second clean build follow the release commit |
 | 1.2 | a0bb8e9 | final DEF dd45af93 | release 1.1 with the encode disable ECO: CONFIG register 10, `encode_disable`, built as a scripted patch on release 1.1's final database |
 | 1.1 | 1cefa79 | final DEF fa71d283 | clock tree, supply grid and repeatable views |
 | 1.0 | ed4de2f | final DEF 4206848c | first signed-off layout |
@@ -34,95 +34,99 @@ Release 1.2 changes the function at one register: a CONFIG write to register
 10 sets `encode_disable`, whose bit 0 bars the two-sector delta encoding (D2)
 and bit 1 the four-sector one (D4) for new encodings (interface
 specification, section 3.4). The pins, pin order, outline, macros, supply
-pins and the LEF view are those of release 1.1. The 1.3 candidate keeps
+pins and the LEF view are those of release 1.1. Release 1.3 keeps
 all of that and the same function; it changes only the eco rounds at the
 end of the base flow (block specification, section 10; run record
-`runs/r23_release_1_3.rst`), and the ECO is rebuilt on the new base. Its
+`runs/r23_release_1_3.rst`), and the ECO is rebuilt on the new base, with
+the patch's own cells sized on the routed layout (`runs/r26_release_1_3.rst`). Its
 views hold other Liberty and constraints files; the LEF and pin order are
 byte for byte release 1.1's.
 
 ## Targets and results
 
 The targets are the specification's, and the locked limits stand in
-`signoff/cmc.limits.toml`. The figures in the table below come from the
-ECO layout of the release 1.3 candidate (commit 4b024b0, final DEF
-e711f288), with the base layout's (final DEF 0ff47982) in brackets where
-they differ, from run 25: `make signoff SIGNOFF_ARGS=--record` in the
-working build, whose own checks gave the clock, bus plan, SLVT, utilization,
-scan and latency figures, and which wrote `runs/signoff.csv`. The record
-of the candidate is `runs/r23_release_1_3.rst`; release 1.2's figures and
-its record `runs/r20_release_1_2.rst` stand beside them there.
+`signoff/cmc.limits.toml`. The figures in the table below come from
+release 1.3's ECO layout (commit 553cbee, final DEF 66f2481d) in run 26,
+`make eco-signoff SIGNOFF_ARGS=--record` in the working build, with the
+base layout's (final DEF 0ff47982, the same at commits 4b024b0 and 553cbee)
+in brackets where they differ, from run 25, `make signoff
+SIGNOFF_ARGS=--record` in the working build. The own checks of each run
+gave the clock, bus plan, SLVT, utilization, scan and latency figures, and
+each run wrote its layout's rows of `runs/signoff.csv`. The records are
+`runs/r23_release_1_3.rst` (runs 23 to 25) and `runs/r26_release_1_3.rst`
+(run 26); release 1.2's figures and its record `runs/r20_release_1_2.rst`
+stand beside them there.
 `runs/runs.rst` holds the run table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.125 GHz (888 ps), one clock | 888 ps | design.json, constraints, `runs/signoff.csv` (run 25) |
-| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | +0.4 ps (SS; base +18.5), +194.7 ps (TT), +264.5 ps (FF) | sign-off run 25 |
-| Hold, 8 ps uncertainty | slack >= 0 | +12.3 ps (FF; base +13.5), +30.7 ps (SS), +19.6 ps (TT) | sign-off run 25 |
-| Clock insertion delay, every corner, macros included | <= 350 ps | 273.0 ps (SS), 224.5 ps (TT), 200.0 ps (FF) at the latest sink (base 271.2, 222.9, 198.4) | own clock report, run 25 |
-| Clock skew, every corner, macros included | <= 80 ps | 40.7 ps (SS), 38.3 ps (TT), 38.5 ps (FF) (base 38.9, 36.6, 36.9) | own clock report, run 25 |
-| Port register offset from the mean clock arrival | <= 44.4 ps | 10.5 ps (FF; base 9.7) | sign-off run 25 |
-| Clock slew at the sinks | <= 60 ps | 45.3 ps (TT) | sign-off run 25 |
-| SLVT share of cells | <= 25% | 6.2% (base) | own check, run 25 |
-| Utilization, final | at most 55% (floorplan check) | 53.9% (base 53.8%) | own check, run 25 |
-| Static IR drop per rail, 2 mW a macro | <= 2% | 1.336% (VDD), 0.985% (VSS) | sign-off run 25 |
-| Bus plan: stations, 100 um repeater spacing, M4 to M7 | every rule | every rule met, longest unbuffered run 89.9 um | own check, run 25 |
-| Metadata-hit READ, `l2_req` to `dram_cmd` | <= 5 cycles | 5 | bench and netlist check, run 25 |
-| Compressed read return, `dram_rdata` to `l2_rdata` | <= 6 cycles | 5 | bench and netlist check, run 25 |
-| `xbar_in` to `xbar_out` | <= 3 cycles | 3 | bench and netlist check, run 25 |
-| Full-tile write throughput at hits | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 25 |
-| Read throughput at hits, 128-cycle round trip | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off run 25 |
-| Die area (fixed outline) | 51,390.0 to 51,390.6 um2 | 51,390.3 um2 | sign-off run 25 |
-| Macro area, 17 macros | 10,606.0 to 10,606.3 um2 | 10,606 um2 | sign-off run 25 |
-| Standard cells | ceiling 100,000 | 71,913 synthesized (patched RTL), 108,815 placed (base 71,712 and 108,458) | sign-off run 25; unit table in the block specification, section 12.3 |
-| Scan | 8 chains, shift at 100 MHz | 8 chains of 2,710 flops shifted on the netlist, shift mode timed | own checks and sign-off, run 25 |
-| DRC, LVS | no error beyond a stock block's | none beyond a stock block's, LVS clean | sign-off run 25 |
-| Mutants | 85% of all, 70% of the control draw | 100% of all, 95% of the control draw | sign-off run 25 |
-| Power, workload at TT | - | 141.9 mW (clock tree 14.1, macros 87.7) | sign-off run 25 |
-| ECO: cells moved, added, nets rerouted | 0; within the ECO's estimate (390, 1,500) | 0, 357, 1,280 | frozen check, sign-off run 25 |
+| Clock | 1.125 GHz (888 ps), one clock | 888 ps | design.json, constraints, `runs/signoff.csv` (runs 25 and 26) |
+| Setup, SS 0.63 V 100 C, OCV 5% (10% on macros), 25 ps uncertainty | slack >= 0 | +14.2 ps (SS; base +18.5), +196.0 ps (TT), +262.9 ps (FF) | sign-off runs 25 and 26 |
+| Hold, 8 ps uncertainty | slack >= 0 | +12.9 ps (FF; base +13.5), +30.7 ps (SS), +19.6 ps (TT) | sign-off runs 25 and 26 |
+| Clock insertion delay, every corner, macros included | <= 350 ps | 273.0 ps (SS), 224.5 ps (TT), 200.0 ps (FF) at the latest sink (base 271.2, 222.9, 198.4) | own clock report, runs 25 and 26 |
+| Clock skew, every corner, macros included | <= 80 ps | 40.7 ps (SS), 38.3 ps (TT), 38.5 ps (FF) (base 38.9, 36.6, 36.9) | own clock report, runs 25 and 26 |
+| Port register offset from the mean clock arrival | <= 44.4 ps | 10.4 ps (FF; base 9.7) | sign-off runs 25 and 26 |
+| Clock slew at the sinks | <= 60 ps | 45.3 ps (TT) | sign-off runs 25 and 26 |
+| SLVT share of cells | <= 25% | 6.2% (base) | own check, runs 25 and 26 |
+| Utilization, final | at most 55% (floorplan check) | 53.9% (base 53.8%) | own check, runs 25 and 26 |
+| Static IR drop per rail, 2 mW a macro | <= 2% | 1.336% (VDD), 0.985% (VSS) | sign-off runs 25 and 26 |
+| Bus plan: stations, 100 um repeater spacing, M4 to M7 | every rule | every rule met, longest unbuffered run 89.9 um | own check, runs 25 and 26 |
+| Metadata-hit READ, `l2_req` to `dram_cmd` | <= 5 cycles | 5 | bench and netlist check, runs 25 and 26 |
+| Compressed read return, `dram_rdata` to `l2_rdata` | <= 6 cycles | 5 | bench and netlist check, runs 25 and 26 |
+| `xbar_in` to `xbar_out` | <= 3 cycles | 3 | bench and netlist check, runs 25 and 26 |
+| Full-tile write throughput at hits | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off runs 25 and 26 |
+| Read throughput at hits, 128-cycle round trip | 1.0 sector a cycle | 1.0 | bench `test=workload`, sign-off runs 25 and 26 |
+| Die area (fixed outline) | 51,390.0 to 51,390.6 um2 | 51,390.3 um2 | sign-off runs 25 and 26 |
+| Macro area, 17 macros | 10,606.0 to 10,606.3 um2 | 10,606 um2 | sign-off runs 25 and 26 |
+| Standard cells | ceiling 100,000 | 71,913 synthesized (patched RTL), 108,815 placed (base 71,712 and 108,458) | sign-off runs 25 and 26; unit table in the block specification, section 12.3 |
+| Scan | 8 chains, shift at 100 MHz | 8 chains of 2,710 flops shifted on the netlist, shift mode timed | own checks and sign-off, runs 25 and 26 |
+| DRC, LVS | no error beyond a stock block's | none beyond a stock block's, LVS clean | sign-off runs 25 and 26 |
+| Mutants | 85% of all, 70% of the control draw | 100% of all, 95% of the control draw | sign-off runs 25 and 26 |
+| Power, workload at TT | - | 141.9 mW (clock tree 14.1, macros 87.7) | sign-off runs 25 and 26 |
+| ECO: cells moved, added, nets rerouted | 0; within the ECO's estimate (390, 1,500) | 0, 357, 1,296 | frozen check, sign-off run 26 |
 
 ## What is closed and what is open
 
-Release 1.2 (commit a0bb8e9, final DEF dd45af93) is the signed-off release
-and stays the hand-off: sign-off runs 21 (`--release`) and 22 (`--record`),
-each from a clean checkout, gave SIGNOFF PASS for release 1.1 and for the
-ECO on it, and every view equals `views/checksums.txt` of that commit
-(record `runs/r20_release_1_2.rst`).
+Release 1.2 (commit a0bb8e9, final DEF dd45af93) is the last release whose
+release run from a clean checkout has passed: sign-off runs 21
+(`--release`) and 22 (`--record`), each from a clean checkout, gave SIGNOFF
+PASS for release 1.1 and for the ECO on it, and every view equals
+`views/checksums.txt` of that commit (record `runs/r20_release_1_2.rst`).
 
-Main now builds the release 1.3 candidate: release 1.1's flow with new eco
-rounds at the end of the base flow (setup repaired to 16 ps, hold list at
-14 ps read as sign-off reads it, a port register trim round, and a branch
-plan that changes the fewest buffers), and the encode disable ECO rebuilt
-on the new base. Run 25 built it in the working build and gave **SIGNOFF
-PASS** for both layouts with `--record` (`cmc` 29 checks passed, `cmc_eco`
-30, the frozen check among them with no cell moved), and every own check of
-both passed. The base layout wins back every margin of release 1.0 that
-release 1.1 had lost: setup at SS +18.5 ps (floor +13.4), hold at FF
-+13.5 ps (+12.1), port register offset 9.7 ps (10.9).
+Release 1.3 is release 1.1's flow with new eco rounds at the end of the
+base flow (setup repaired to 16 ps, hold list at 14 ps read as sign-off
+reads it, a port register trim round, and a branch plan that changes the
+fewest buffers), and the encode disable ECO rebuilt on the new base, with
+the patch's own cells sized on the routed layout. In the working build,
+run 25 gave **SIGNOFF PASS** for both layouts with `--record` (`cmc` 29
+checks passed, `cmc_eco` 30), and run 26 for the ECO layout with its sized
+patch (`cmc_eco` 30 passed, the frozen check among them with no cell
+moved); every own check of both passed. The base layout wins back every
+margin of release 1.0 that release 1.1 had lost: setup at SS +18.5 ps
+(floor +13.4), hold at FF +13.5 ps (+12.1), port register offset 9.7 ps
+(10.9). The ECO layout keeps setup at SS +14.2 ps and hold at FF
++12.9 ps (release 1.2: +11.0 and +11.7).
 
 Open:
 
-- The candidate's ECO layout, the one with the function the top takes,
-  keeps setup at SS at +0.4 ps, below release 1.2's +11.0 ps and release
-  1.0's floor, on one path of the patch's logic between two tap branches
-  that now differ by a delay buffer, and its clock skew is 40.7 ps against
-  the floor's 39.2 ps. Release 1.1's job (a release 1.1 with no margin of
-  release 1.0 lost, released from a clean checkout) is therefore not closed.
-- The candidate has had no release run from a clean clone and no second
-  clean build; `runs/signoff.csv` holds run 25's record of the working
-  build.
+- Release 1.3's release run from a clean checkout and a second clean build
+  of the release commit follow that commit (`runs/r26_release_1_3.rst`,
+  section 7).
+- The ECO layout's clock skew is 40.7 ps at SS, 1.5 ps over release 1.0's
+  39.2 ps (base layout: 38.9 ps): a scan stitch wire of the patch runs
+  43 um beside the east trunk and adds 2.0 fF to it
+  (`runs/r26_release_1_3.rst`, section 3). Not fixed.
 - VSS drop stays 0.985% (release 1.0: 0.884%); the half-pitch VSS strap on
   M5 was not built.
 - The trunk's 160 nm rule is routed, but sign-off's extraction prices it as
   a default-width wire, so its delay did not fall.
-- The ECO raises clock arrivals near its patch by up to about 2 ps; the
-  cause was not traced.
 - One mutant of the control draw, in the metadata bank's miss tag register,
   has no killing test. It is equivalent by argument (run record of run 9,
   section 6); sign-off's equivalence proof of mutants did not decide it.
 - Timing and power of the macros rest on their typical-only views.
-- Smaller points of the trim round are listed in `runs/r23_release_1_3.rst`,
-  section 7.
+- Smaller points of the trim round and the patch round are listed in
+  `runs/r23_release_1_3.rst`, section 7, and `runs/r26_release_1_3.rst`,
+  section 8.
 
 The cell count (71,712 after synthesis of release 1.1's RTL, against the
 plan's estimate of 50,000) is a correction of the plan, not a miss: the block
