@@ -68,10 +68,11 @@ the base flow changed: they repair setup and hold with larger margins, and
 a trim round resizes the clock drivers of port registers that stood far
 from the mean arrival at some corner (Berehynia-CMC specification, section
 10). The encode disable ECO was rebuilt on the new base layout, and its
-patch round now sizes the patch's own cells on the routed layout. Both
-layouts were built and signed off in the working build (runs 25 and 26 of
-the run table, ``--record``); the release run from a clean checkout and a
-second clean build follow the release commit. For the top it changes the
+patch round now sizes the patch's own cells on the routed layout. Release 1.3
+is commit de98afb; both layouts were signed off with ``--record`` in the
+working build (runs 25 and 26 of the run table) and with ``--release`` in
+clean checkouts (runs 27 and 29), and every build of it gave the same
+views. For the top it changes the
 following against release 1.2, measured in run 26 on the ECO layout (base
 layout, run 25, in brackets).
 
@@ -645,8 +646,8 @@ for byte. Every view that sign-off runs 21 and 22 rebuilt equals the
 committed checksums of release 1.2, and every view of release 1.1 that they
 rebuilt equals those of ``views/release_1_1`` of that commit. The views of
 release 1.3 in ``views/base`` (run 25) and ``views`` (run 26) equal the
-checksums committed from them; the second clean build that compares them
-follows the release commit.
+checksums committed from them; three more builds of the release
+(runs 27 to 29) gave the same views byte for byte.
 
 11.2 Checks of the views
 ------------------------

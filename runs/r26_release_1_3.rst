@@ -2,9 +2,9 @@
 .. r26_release_1_3.rst : release 1.3, the ECO's setup margin won back
 .. ===========================================================================
 
-=====================================================================
-Run 26: release 1.3, the patch sized on the routed layout
-=====================================================================
+================================================================
+Runs 26 to 29: release 1.3, the patch sized on the routed layout
+================================================================
 
 1. Runs
 =======
@@ -26,8 +26,9 @@ Run 26 (ECO layout with routed sizing)
    views are run 25's, byte for byte, and ``runs/signoff.csv`` keeps run
    25's rows for ``cmc``.
 
-The release run from a clean checkout and the second clean build of the
-release commit are recorded in section 7.
+The release runs from clean checkouts (runs 27 and 29) and the second
+clean builds of the release commit (runs 28 and 29) are recorded in
+section 7.
 
 2. Change: sizing of the patch on the routed layout
 ===================================================
@@ -194,10 +195,90 @@ the checksums of ``views/``).
 7. Release run and second build
 ===============================
 
-The release commit holds the views of this run in ``views/`` and
-``views/base/`` and the renewed ``runs/signoff.csv``. Its release run
-(``--release``) from a clean checkout and a second clean build of it come
-after it; this section gives them once they have run.
+The release commit is de98afb ("Release 1.3"). It holds the views of run
+26 in ``views/`` and of run 25 in ``views/base/``, and the renewed
+``runs/signoff.csv``. Three clones beside the locked files, each with an
+empty build folder, built and judged it after it was made. Each ran ``make
+signoff-inputs THREADS=8``, which builds both layouts from synthesis and
+writes their views, and two clones ran side by side at a time.
+
+Clones A and B (runs 27 and 28)
+   Clean clones of 553cbee, the commit before the release commit, started
+   while run 26 was signed off (73 and 72 minutes). The release commit
+   changes no input of the build (only ``runs/``, ``views/``, the pictures
+   and documents), so both were then fast-forwarded to de98afb with clean
+   working trees. In clone A, ``make signoff SIGNOFF_ARGS=--release
+   SIGNOFF_CORES=4 THREADS=8`` found every layout and view up to date,
+   rebuilt nothing and judged them (57 minutes, run 27).
+
+Clone C (run 29)
+   A clean clone of de98afb itself (65 minutes to build, beside run 27's
+   sign-off), then ``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=4
+   THREADS=8`` in it (63 minutes, run 29).
+
+.. code-block:: text
+
+   run 27  clone A  make signoff SIGNOFF_ARGS=--release   (3,447 s, layouts built before)
+           SIGNOFF PASS cmc: 30 passed; not applicable: frozen, antenna, levels, faults
+           SIGNOFF PASS cmc_eco: 31 passed; not applicable: antenna, levels, faults
+   run 29  clone C  make signoff SIGNOFF_ARGS=--release   (3,797 s, layouts built before)
+           SIGNOFF PASS cmc: 30 passed; not applicable: frozen, antenna, levels, faults
+           SIGNOFF PASS cmc_eco: 31 passed; not applicable: antenna, levels, faults
+
+In both release runs the lock check passed, the rebuilt check found the
+committed Liberty, LEF, constraints and pin order views equal to those just
+built (7 items each), and the record check found all 17 figures of each
+layout within their tolerance of ``runs/signoff.csv``; the frozen check of
+``cmc_eco`` passed with 0 cells moved, 357 added and 1,296 nets rerouted.
+Every own check of both layouts passed in both: the clock reports at SS, TT
+and FF, the floorplan checks, the bus plan, the SLVT share, utilization
+(53.8% and 53.9%), the netlist latencies, scan shift through the 8 chains,
+the four-state runs, and the views' checks, each ending ``PASS 13 views
+equal the committed checksums``. The figures of runs 27 and 29 equal those of runs 25 and 26:
+setup at SS +18.45 and +14.18 ps, hold at FF +13.46 and +12.86 ps, skew
+38.94 and 40.69 ps, port register offset 9.66 and 10.44 ps.
+
+The four builds (the working build and clones A, B and C) wrote the same
+final DEF of the base layout (SHA-256 0ff479829a3a68fe...) and of the ECO
+layout (66f2481d677637a8...), and the same 13 views of each, byte for byte,
+GDS and SPEF included. The full SHA-256 of every view follows (the three
+SPEF files of a layout are equal, since the platform has one set of
+extraction rules).
+
+.. code-block:: text
+
+   base layout (views/base/checksums.txt)
+   c3fc35de38833aebd4285ed71eedf78b5d9eef65d11102bcab6ffe573c19777c  cmc.gds
+   33bfa2aa307f0ec2f1206f0ce10b063722a786f365728d4356c346f821c6bf35  cmc.lef
+   12c7c16dcb558dd9a8a75636d8e24b57df8d4351bb7ff1dd079b4e114556d15d  cmc_ss.lib
+   5083a7ef9df797f2d3713ba9ff3fcc31a17e439fce285aed66d9ce025aafffd7  cmc_tt.lib
+   662000c66c08d90a34c783334979cbd16e4d877bf57c69f8f14bd1592b3df087  cmc_ff.lib
+   d916f304b1633340756560a04f0387c1c738c79176b624ffa0896aa01b060cfb  cmc.v
+   1ebc147e8f13403597bf03f0c086713aa1c537f50a5163141005de52f09628e4  cmc_ss.spef
+   1ebc147e8f13403597bf03f0c086713aa1c537f50a5163141005de52f09628e4  cmc_tt.spef
+   1ebc147e8f13403597bf03f0c086713aa1c537f50a5163141005de52f09628e4  cmc_ff.spef
+   b7947ba674a28a29207d4244e914160971e0bfe5601ea0d03b96e9a2abb2cdbc  cmc_func.sdc
+   9c38ca63e0ffeb9456bd3dcb7851048a1a65ff4fc5d9acfb4a0e91640c4892ef  cmc_shift.sdc
+   48b7f68838f883acec8ff14111e179b66567291bf2e0fa4773fe691e94b4deb4  cmc_pins.txt
+   c5d1c2b150e3e69c30d00cf4ccca81bd153db709bf884aff7f03921e09315ed7  bus_plan.rst
+
+   ECO layout, the hand-off (views/checksums.txt)
+   e4e70feb6b257a5d5d51fc465d2bbca36fa8573cd61971b4bce3845791d23430  cmc.gds
+   33bfa2aa307f0ec2f1206f0ce10b063722a786f365728d4356c346f821c6bf35  cmc.lef
+   36bc3ec2642b9f59bfba822d4e370f3ab3b9108d2c73de819e7bd4d90e4ba032  cmc_ss.lib
+   2c6f1214c814ed2095dadbb923baa4d9bedc0e99fc12042663bf7fd5f1ac9153  cmc_tt.lib
+   2c5583090f014eb34bdb41b9cd7969c9726795eba3461504fc82f6591073a0c8  cmc_ff.lib
+   bc86b8561a20f84a889ebe0fdc84c23de4fdb4f31e97a0bb0e0bf95bc8001d5c  cmc.v
+   020c0971c08f6d31909d75e3a664200247ddbb5ab01e6156d2612e9d22ea203e  cmc_ss.spef
+   020c0971c08f6d31909d75e3a664200247ddbb5ab01e6156d2612e9d22ea203e  cmc_tt.spef
+   020c0971c08f6d31909d75e3a664200247ddbb5ab01e6156d2612e9d22ea203e  cmc_ff.spef
+   dea0fb81b9133a870efd8b00da8ff657389abb59434d01609f7882a0e273d4d5  cmc_func.sdc
+   a3610aaeea505d447d78c94ce506a619581528ed09aed5ac6405b16c2a4f05f1  cmc_shift.sdc
+   48b7f68838f883acec8ff14111e179b66567291bf2e0fa4773fe691e94b4deb4  cmc_pins.txt
+   c5d1c2b150e3e69c30d00cf4ccca81bd153db709bf884aff7f03921e09315ed7  bus_plan.rst
+
+CI (``.ci/run`` in a clean clone of de98afb, with an empty home folder)
+passed in 9 minutes 57 seconds.
 
 8. Not done and weaknesses
 ==========================
@@ -213,6 +294,10 @@ after it; this section gives them once they have run.
   lock, legalize and unlock lines (``duplicates`` lists the new one beside
   the first); they were left as they are so that the patch round's script
   stays the one that built run 26.
+* Clones A and B were built at 553cbee and fast-forwarded to the release
+  commit, which changes no build input; clone C alone is a clean clone of
+  the release commit itself, and its build and release run (run 29) give
+  the same layouts, views and verdicts.
 * Earlier points stand as the record of runs 23 to 25, section 7, lists
   them, except the ECO's setup margin, which this run mends, and the
   ECO's rise of clock arrivals near the patch, whose cause section 3 gives:

@@ -290,6 +290,36 @@ short record in this folder.
      - 0 beyond a stock block's
      - 53.9
      - ``r26_release_1_3``
+   * - 27
+     - release commit de98afb, clone A (built at 553cbee, fast-forwarded)
+     - full sign-off of both layouts with ``--release``, own checks
+     - +18.5 (ECO +14.2) sign-off
+     - 0
+     - +13.5 (ECO +12.9) (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.8
+     - ``r26_release_1_3``
+   * - 28
+     - release commit de98afb, clone B (built at 553cbee, fast-forwarded)
+     - both layouts and their views; every view equal to the committed checksums
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53.8
+     - ``r26_release_1_3``
+   * - 29
+     - release commit de98afb, clone C (clean clone of de98afb)
+     - both layouts and views, full sign-off of both with ``--release``, own checks
+     - +18.5 (ECO +14.2) sign-off
+     - 0
+     - +13.5 (ECO +12.9) (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.8
+     - ``r26_release_1_3``
 
 2. Sizing runs
 ==============

@@ -25,7 +25,7 @@ to the new base layout.
 
 | Release | Commit | Layout | What it is |
 |---|---|---|---|
-| 1.3 | the commit "Release 1.3" | base final DEF 0ff47982, ECO final DEF 66f2481d | release 1.1's flow with new eco rounds (larger setup and hold margins, a port register trim round), which wins back release 1.0's margins, and the encode disable ECO rebuilt on it with its patch sized on the routed layout; the views in `views/base/` and `views/`. Signed off in the working build (runs 25 and 26); its release run from a clean checkout and a second clean build follow the release commit |
+| 1.3 | de98afb | base final DEF 0ff47982, ECO final DEF 66f2481d | release 1.1's flow with new eco rounds (larger setup and hold margins, a port register trim round), which wins back release 1.0's margins, and the encode disable ECO rebuilt on it with its patch sized on the routed layout; the views in `views/base/` and `views/`. Signed off with `--release` from clean checkouts (runs 27 and 29), rebuilt byte for byte by four builds |
 | 1.2 | a0bb8e9 | final DEF dd45af93 | release 1.1 with the encode disable ECO: CONFIG register 10, `encode_disable`, built as a scripted patch on release 1.1's final database |
 | 1.1 | 1cefa79 | final DEF fa71d283 | clock tree, supply grid and repeatable views |
 | 1.0 | ed4de2f | final DEF 4206848c | first signed-off layout |
@@ -87,35 +87,43 @@ stand beside them there.
 
 ## What is closed and what is open
 
-Release 1.2 (commit a0bb8e9, final DEF dd45af93) is the last release whose
-release run from a clean checkout has passed: sign-off runs 21
-(`--release`) and 22 (`--record`), each from a clean checkout, gave SIGNOFF
-PASS for release 1.1 and for the ECO on it, and every view equals
-`views/checksums.txt` of that commit (record `runs/r20_release_1_2.rst`).
+Release 1.3 (commit de98afb; base final DEF 0ff47982, ECO final DEF
+66f2481d) is the signed-off release and the hand-off; its views are those
+in `views/` (ECO layout, with the encode disable function) and
+`views/base/` (release 1.1's function). `make signoff
+SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** for both layouts in two
+clones (runs 27 and 29; `cmc` 30 checks passed, `cmc_eco` 31, among them
+the lock, rebuilt, record and frozen checks), and every own check of both
+layouts passed. Run 29 is a clean clone of the release commit; runs 27
+and 28 are clones of the commit before it, which changes no build input.
+The working build and the three clones wrote the same final DEFs and the
+same 13 views of each layout, GDS and SPEF included, equal to the
+committed checksums (record `runs/r26_release_1_3.rst`, section 7).
+`runs/signoff.csv` holds run 25's `--record` figures of the base layout
+and run 26's of the ECO layout; both release runs compared within their
+tolerances.
 
-Release 1.3 is release 1.1's flow with new eco rounds at the end of the
-base flow (setup repaired to 16 ps, hold list at 14 ps read as sign-off
-reads it, a port register trim round, and a branch plan that changes the
-fewest buffers), and the encode disable ECO rebuilt on the new base, with
-the patch's own cells sized on the routed layout. In the working build,
-run 25 gave **SIGNOFF PASS** for both layouts with `--record` (`cmc` 29
-checks passed, `cmc_eco` 30), and run 26 for the ECO layout with its sized
-patch (`cmc_eco` 30 passed, the frozen check among them with no cell
-moved); every own check of both passed. The base layout wins back every
-margin of release 1.0 that release 1.1 had lost: setup at SS +18.5 ps
-(floor +13.4), hold at FF +13.5 ps (+12.1), port register offset 9.7 ps
-(10.9). The ECO layout keeps setup at SS +14.2 ps and hold at FF
-+12.9 ps (release 1.2: +11.0 and +11.7).
+The base layout keeps every figure of release 1.0's floor that release 1.1
+had lost: setup at SS +18.5 ps (floor +13.4), hold at FF +13.5 ps
+(+12.1), port register offset 9.7 ps (10.9), with skew 38.9 ps (39.2),
+insertion delay 271.2 ps (287.0), clock slew at TT 45.3 ps and VDD drop
+1.336% (1.555%). The ECO layout, with the patch's own cells sized on the
+routed layout, keeps setup at SS +14.2 ps and hold at FF +12.9 ps
+(release 1.2: +11.0 and +11.7).
+
+Release 1.2 (commit a0bb8e9) and its record `runs/r20_release_1_2.rst`
+stay as they were.
 
 Open:
 
-- Release 1.3's release run from a clean checkout and a second clean build
-  of the release commit follow that commit (`runs/r26_release_1_3.rst`,
-  section 7).
 - The ECO layout's clock skew is 40.7 ps at SS, 1.5 ps over release 1.0's
   39.2 ps (base layout: 38.9 ps): a scan stitch wire of the patch runs
   43 um beside the east trunk and adds 2.0 fF to it
   (`runs/r26_release_1_3.rst`, section 3). Not fixed.
+- Beside the floor: the bus plan's longest unbuffered run is 89.9 um on
+  both layouts against release 1.0's 89.8 um (every rule of 100 um met),
+  and the ECO layout's utilization is 53.9% (its 357 added cells) against
+  53.8%.
 - VSS drop stays 0.985% (release 1.0: 0.884%); the half-pitch VSS strap on
   M5 was not built.
 - The trunk's 160 nm rule is routed, but sign-off's extraction prices it as
