@@ -370,17 +370,28 @@ foreach inst $added_cells {
 }
 
 # Kept cells are locked while the new ones are legalized into free sites.
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added_cells $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# Only the cells in MOVABLE may move; every other placed cell is locked for
+# the legalization and placed again after it.
+proc legalize_only {movable} {
+    global block
+    set free {}
+    foreach inst $movable {
+        dict set free [$inst getName] 1
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
     }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+
+legalize_only $added_cells
 
 set largest 0
 foreach inst $added_cells {
@@ -581,17 +592,13 @@ foreach object $kept_objects {
     $object setDoNotTouch 0
 }
 
-set held {}
+set patch_cells {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    if {![dict exists $before [$inst getName]]} {
+        lappend patch_cells $inst
     }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+legalize_only $patch_cells
 
 set repaired {}
 foreach inst [$block getInsts] {
@@ -825,17 +832,7 @@ if {$worst < $::env(ECO_ROUTED_SETUP_MARGIN)} {
 
     if {[llength $resized]} {
         global_route -start_incremental
-        set held {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
-                $inst setPlacementStatus LOCKED
-                lappend held $inst
-            }
-        }
-        detailed_placement
-        foreach inst $held {
-            $inst setPlacementStatus PLACED
-        }
+        legalize_only $resized
         set rerouted {}
         foreach inst $resized {
             foreach iterm [$inst getITerms] {

@@ -290,10 +290,12 @@ passed in 9 minutes 57 seconds.
   report read 17.4 ps under sign-off on this layout (-3.2 against +14.2 ps);
   the margin at sign-off rests on that offset, which was 13 ps on release
   1.1, and its cause was not traced.
-* The three legalization steps of ``flow/eco_patch.tcl`` repeat the same
-  lock, legalize and unlock lines (``duplicates`` lists the new one beside
-  the first); they were left as they are so that the patch round's script
-  stays the one that built run 26.
+* The three legalization steps of ``flow/eco_patch.tcl`` repeated the
+  same lock, legalize and unlock lines (``duplicates`` listed the new one
+  beside the first). After the release they became one procedure; ``make
+  eco-layout`` in the working build with it wrote the same final DEF and
+  GDS as the release, byte for byte (SHA-256 66f2481d677637a8... and
+  e4e70feb6b257a5d...).
 * Clones A and B were built at 553cbee and fast-forwarded to the release
   commit, which changes no build input; clone C alone is a clean clone of
   the release commit itself, and its build and release run (run 29) give
