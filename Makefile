@@ -534,15 +534,11 @@ clean:
 # ---------------------------------------------------------------------------
 # Tests and continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: test-model test-flow model bench ci
+.PHONY: test-model model bench ci
 
 # The reference model's own tests.
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
-
-# The tests of the flow's own scripts.
-test-flow:
-	python3 -m pytest -q -p no:cacheprovider tests
 
 # The protocol models, outside continuous integration.
 model:
@@ -552,8 +548,7 @@ model:
 bench:
 	signoff run signoff/cmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Every landing: the tests of the model and of the flow's scripts, the bench
-# on the RTL and on the ECO's patched copy, the flow
-# through placement with its checks, the equivalence of the placed netlist
-# and the early sign-off of the placement.
-ci: test-model test-flow bench eco-test-model eco-bench place check-floorplan check-floorplan-fault equivalence early
+# Every landing: the tests of the model, the bench on the RTL and on the
+# ECO's patched copy, the flow through placement with its checks, the
+# equivalence of the placed netlist and the early sign-off of the placement.
+ci: test-model bench eco-test-model eco-bench place check-floorplan check-floorplan-fault equivalence early

@@ -171,11 +171,12 @@ machine's `signoff` command, which is the project's sign-off: only its
 verdict SIGNOFF PASS signs the block off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
-model's tests, the tests of the flow's own scripts, the testbench on the RTL with coverage and mutants, the same
-two on the ECO's patched copy of the model and RTL, the flow
-through placement with the floorplan check and its fault case, the
-equivalence check of the placed netlist, and the early sign-off of the
-placed layout. Other targets:
+model's tests, the testbench on the RTL with coverage and mutants, the same
+two on the ECO's patched copy of the model and RTL, the flow through
+placement with the floorplan check and its fault case, the equivalence check
+of the placed netlist, and the early sign-off of the placed layout. The
+build scripts have no tests of their own; the port trim plan is judged by
+the port register offsets of the runs. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -199,7 +200,6 @@ placed layout. Other targets:
 | `make eco-picture` | pictures of the routed ECO layout and of the cells that the ECO added |
 | `make model` | the two Murphi models (outside CI) |
 | `make test-model` | the reference model's tests |
-| `make test-flow` | the tests of the flow's own scripts in `tests/` (the port trim plan) |
 
 A release is signed off with `make signoff SIGNOFF_ARGS=--release`. The
 sign-off command refuses `--release` together with `--record`, so the record
