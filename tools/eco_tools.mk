@@ -15,3 +15,9 @@ $(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_NETLIST) tools/eco_patch.tcl
 	  $(PNR_RUN) tools/eco_patch.tcl > $(ECO_BUILD)/patch.log 2>&1 || { grep -v '^\[WARNING STA' $(ECO_BUILD)/patch.log | tail -20; exit 1; }
 	@grep 'ECO-00\|FLW-095' $(ECO_BUILD)/patch.log
 	mv $@.new $@
+
+# ---------------------------------------------------------------------------
+# Patch round
+# ---------------------------------------------------------------------------
+# Layer range of the patch's nets, by the router's own command.
+export ECO_LAYERS_TCL = $(PROJECT_DIR)/tools/eco_layers.tcl
