@@ -57,13 +57,17 @@ export ECO_ROUTED_SETUP_MARGIN = 2
 # them a buffer of their own.
 export ECO_SHARED_LOADS = 8
 export ECO_LOAD_BUFFER  = BUFx6f_ASAP7_75t_R
+
+# Touched nets without wire on the clock trunk's layers (M6 and M7) are
+# routed below them.
+export ECO_LOW_LAYERS   = M2-M5
 ECO_LAYOUT_INPUTS = $(ECO_START_ODB) $(ECO_START_SDC) $(ECO_PATCH) flow/eco_patch.tcl flow/eco.mk flow/repair_settings.tcl \
-                    flow/final_settings.tcl flow/config.mk
+                    flow/final_settings.tcl flow/config.mk tools/eco_layers.tcl
 
 $(ECO_BUILD)/layout.sum: $(ECO_PATCH) $(ECO_START_DEF) FORCE
 	@mkdir -p $(ECO_BUILD)
 	@{ sha256sum $(ECO_LAYOUT_INPUTS); echo "ECO_THREADS=$(ECO_THREADS) ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN)\
-	  ECO_SHARED_LOADS=$(ECO_SHARED_LOADS) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER)"; } > $@.new
+	  ECO_SHARED_LOADS=$(ECO_SHARED_LOADS) ECO_LOAD_BUFFER=$(ECO_LOAD_BUFFER) ECO_LOW_LAYERS=$(ECO_LOW_LAYERS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The patch round runs as a flow variant of its own, and the flow's final

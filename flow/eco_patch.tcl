@@ -639,13 +639,36 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+# Touched nets that had no wire on the trunk's layers route below them. In
+# release 1.3 a scan link of the patch ran 43 um beside the east gate root
+# on M6 and added 1.5 ps of skew.
+set trunk_layers {}
+foreach name {M6 M7} {
+    dict set trunk_layers [[[[ord::get_db] getTech] findLayer $name] getNumber] 1
+}
+set low_nets {}
 foreach net [dict values $touched] {
     set wire [$net getWire]
+    set upper 0
     if {$wire ne "NULL"} {
+        set shape [odb::dbShape]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia] && [dict exists $trunk_layers [[$shape getTechLayer] getNumber]]} {
+                set upper 1
+                break
+            }
+        }
         odb::dbWire_destroy $wire
+    }
+    if {!$upper && [$net getSigType] ne "CLOCK"} {
+        lappend low_nets [$net getName]
     }
 }
 utl::info FLW 974 "[dict size $touched] nets touched by the patch"
+source $::env(ECO_LAYERS_TCL)
+utl::info FLW 1026 "[llength $low_nets] touched nets kept to $::env(ECO_LOW_LAYERS)"
 
 global_route -end_incremental
 
