@@ -118,8 +118,8 @@ BUS_LAYER_INPUTS = doc/bus_plan.rst scripts/bus_plan_nets.tcl flow/bus_layers.tc
 SYNTH_INPUTS     = $(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl flow/macro_place.tcl \
                    flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/repair_settings.tcl
-PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/station_fence.tcl \
-                   flow/place_repair.tcl
+PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/place_start.tcl flow/station_fence.tcl \
+                   flow/spare_cells.tcl flow/spare_clusters.tcl flow/place_repair.tcl
 CTS_INPUTS       = $(STAMP_DIR)/place.sum flow/clock.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
                    flow/repair_settings.tcl tools/trunk_layers.tcl $(FUNC_SDC)
 GROUTE_INPUTS    = $(STAMP_DIR)/cts.sum flow/route.mk flow/global_route_settings.tcl flow/repair_settings.tcl \
@@ -367,6 +367,20 @@ $(ROUTED_PNG): $(FINAL_DEF)
 	openroad -exit -no_init flow/draw_layout.tcl > $(BUILD_DIR)/draw_routed.log 2>&1
 	@test -s $@ || { echo "no picture written, see $(BUILD_DIR)/draw_routed.log"; exit 1; }
 
+# The spare cell clusters, highlighted on the final layout
+SPARES_PNG := $(BUILD_DIR)/cmc_spares.png
+.PHONY: spare-picture
+spare-picture: $(SPARES_PNG)
+
+$(SPARES_PNG): $(FINAL_DEF) flow/draw_layout.tcl
+	awk -v prefix='$(call config_value,SPARE_PREFIX)' '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
+	  on && $$1 == "-" && index($$2, prefix) == 1 { print $$2 }' $(FINAL_DEF) > $(BUILD_DIR)/spare_cells.txt
+	@test -s $(BUILD_DIR)/spare_cells.txt || { echo "no spare cells in $(FINAL_DEF)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
+	LAYOUT_HIGHLIGHT=$(BUILD_DIR)/spare_cells.txt openroad -exit -no_init flow/draw_layout.tcl > $(BUILD_DIR)/draw_spares.log 2>&1
+	@grep 'cells highlighted' $(BUILD_DIR)/draw_spares.log
+	@test -s $@ || { echo "no picture written, see $(BUILD_DIR)/draw_spares.log"; exit 1; }
+
 $(PLACED_PNG): $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
 	openroad -exit -no_init flow/draw_layout.tcl > $(BUILD_DIR)/draw_layout.log 2>&1
@@ -490,7 +504,7 @@ early: $(PLACED_DEF)
 # The project's own checks that sign-off does not make. Other targets join
 # the list as they are written.
 OWN_CHECKS ?= clock-report check-floorplan check-floorplan-final \
-              bus-plan slvt-share utilization latency scan-shift four-state views-check
+              bus-plan slvt-share utilization latency scan-shift four-state spare-reach spare-reach-placed views-check
 
 # Sign-off of a block this size fits in memory with 4 cores.
 SIGNOFF_CORES ?= 4
@@ -549,6 +563,7 @@ bench:
 	signoff run signoff/cmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Every landing: the tests of the model, the bench on the RTL and on the
-# ECO's patched copy, the flow through placement with its checks, the
-# equivalence of the placed netlist and the early sign-off of the placement.
-ci: test-model bench eco-test-model eco-bench place check-floorplan check-floorplan-fault equivalence early
+# ECO's patched copy, the flow through placement with its checks and the
+# spare cells' reach, the equivalence of the placed netlist and the early
+# sign-off of the placement.
+ci: test-model bench eco-test-model eco-bench place check-floorplan check-floorplan-fault spare-reach-placed equivalence early

@@ -118,6 +118,109 @@ foreach inst [$block getInsts] {
 utl::info FLW 962 "$hung SRAM clock pins hung on the register tree"
 
 # ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+# Each spare flop leaves its ties, takes the clock of the nearest ungated
+# leaf and joins a scan chain. Off the clock until now, the spares did not
+# steer the tree builder.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend spare_flops $inst
+    }
+}
+set spare_clocked 0
+foreach inst $spare_flops {
+    if {![string match $::env(SPARE_PREFIX)* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set clock_pin [$inst findITerm CLK]
+    set tie [$clock_pin getNet]
+    if {$tie eq "NULL" || [$tie getSigType] eq "CLOCK"} continue
+    lassign [$inst getLocation] flop_x flop_y
+
+    set nearest ""
+    set distance 1e12
+    foreach leaf $leaves {
+        lassign $leaf x y leaf_inst
+        set d [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest $leaf_inst
+        }
+    }
+    $tie setDoNotTouch 0
+    foreach iterm [$nearest getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $clock_pin connect [$iterm getNet]
+        }
+    }
+    $tie setDoNotTouch 1
+    incr spare_clocked
+}
+utl::info FLW 1107 "$spare_clocked spare flops clocked from their nearest leaf"
+
+# Chains from their scan inputs, through the buffers that placement repair
+# put on them
+proc chain_members {net} {
+    set members {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend members $inst
+                lappend pending [[$inst findITerm QN] getNet]
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $members
+}
+
+set chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    dict set chains $chain [chain_members [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+}
+
+# A spare flop joins a shortest chain, so that lengths still differ by one
+# at most, just ahead of that chain's flop nearest to it.
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_flops] {
+    set shortest [tcl::mathfunc::min {*}[lmap members [dict values $chains] {llength $members}]]
+    lassign [$inst getLocation] flop_x flop_y
+    set successor ""
+    set distance 1e12
+    dict for {chain members} $chains {
+        if {[llength $members] != $shortest} continue
+        foreach member $members {
+            lassign [$member getLocation] x y
+            set d [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+            if {$d < $distance} {
+                set distance $d
+                set successor $member
+                set successor_chain $chain
+            }
+        }
+    }
+    dict lappend chains $successor_chain $inst
+    set scan_in [$successor findITerm SI]
+    set chain_net [$scan_in getNet]
+    set tie [[$inst findITerm SI] getNet]
+    $tie setDoNotTouch 0
+    [$inst findITerm SI] connect $chain_net
+    $tie setDoNotTouch 1
+    set link [odb::dbNet_create $block "[$inst getName]_scan_out"]
+    [$inst findITerm QN] connect $link
+    $scan_in connect $link
+}
+utl::info FLW 1108 "[llength $spare_flops] spare flops stitched; chain lengths [lmap members [dict values $chains] {llength $members}]"
+
+# ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
 # The port budgets count from the registers' mean clock arrival, which exists

@@ -173,10 +173,11 @@ verdict SIGNOFF PASS signs the block off.
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's tests, the testbench on the RTL with coverage and mutants, the same
 two on the ECO's patched copy of the model and RTL, the flow through
-placement with the floorplan check and its fault case, the equivalence check
-of the placed netlist, and the early sign-off of the placed layout. The
-build scripts have no tests of their own; the port trim plan is judged by
-the port register offsets of the runs. Other targets:
+placement with the floorplan check, the spare cells' reach check and their
+fault cases, the equivalence check of the placed netlist, and the early
+sign-off of the placed layout. The build scripts have no tests of their own;
+the port trim plan is judged by the port register offsets of the runs.
+Other targets:
 
 | Target | What it does |
 |---|---|
@@ -184,7 +185,9 @@ the port register offsets of the runs. Other targets:
 | `make signoff` | rebuilds the base layout to GDS with its views, then the encode disable ECO on it with its views (`make signoff-inputs`, one step after the other), and then runs every sign-off check of both layouts in both modes side by side, with the project's own checks on each |
 | `make signoff-base` | the part of `make signoff` for the base layout alone |
 | `make signoff-quick` | slack and electrical checks of the layout as it stands |
-| `make own-checks` | clock insertion and skew, floorplan, bus plan, SLVT share, utilization, netlist latencies, scan shift, four-state simulation and the views' checks |
+| `make own-checks` | clock insertion and skew, floorplan, bus plan, SLVT share, utilization, netlist latencies, scan shift, four-state simulation, the spare cells' reach on the placed and final layouts, and the views' checks |
+| `make spare-reach`, `spare-reach-placed` | the spare cell clusters' mix, ties, use and reach on the final layout, or on the placed one with the fault case (a copy without one cluster) |
+| `make spare-picture` | the final layout with the spare cells highlighted |
 | `make views` | the hand-off views of the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF, SDC, pin order, bus plan) |
 | `make views-check` | the LEF and pin order against the DEF, the Liberty models against the netlist, the latency bench on the released netlist |
 | `make clock-stages`, `make bus-delays` | stage tables of the clock branches, worst setup endpoints and bus segment paths at SS |
