@@ -892,24 +892,24 @@ neighbours. The gates and buffers are RVT, the lowest leakage of the three
 thresholds in use, since a metal change cannot change a threshold. The
 ties are the LVT cells that the flow uses elsewhere.
 
-=====  ======================  ==========
-Count  Cell                    Area (um2)
-=====  ======================  ==========
-1      ``SDFHx1_ASAP7_75t_L``  0.365
-2      ``AND2x2_ASAP7_75t_R``  0.175
-1      ``NAND2x1_ASAP7_75t_R`` 0.087
-1      ``OA21x2_ASAP7_75t_R``  0.102
-1      ``AO21x1_ASAP7_75t_R``  0.087
-1      ``AO22x1_ASAP7_75t_R``  0.131
-1      ``OR2x2_ASAP7_75t_R``   0.087
-1      ``NOR2x1_ASAP7_75t_R``  0.087
-2      ``INVx1_ASAP7_75t_R``   0.087
-1      ``BUFx2_ASAP7_75t_R``   0.073
-1      ``BUFx4f_ASAP7_75t_R``  0.117
-1      ``TIEHIx1_ASAP7_75t_L`` 0.044
-1      ``TIELOx1_ASAP7_75t_L`` 0.044
-15     cluster                 1.487
-=====  ======================  ==========
+=====  =========================  ==========
+Count  Cell                       Area (um2)
+=====  =========================  ==========
+1      ``SDFHx1_ASAP7_75t_L``     0.365
+2      ``AND2x2_ASAP7_75t_R``     0.175
+1      ``NAND2x1_ASAP7_75t_R``    0.087
+1      ``OA21x2_ASAP7_75t_R``     0.102
+1      ``AO21x1_ASAP7_75t_R``     0.087
+1      ``AO22x1_ASAP7_75t_R``     0.131
+1      ``OR2x2_ASAP7_75t_R``      0.087
+1      ``NOR2x1_ASAP7_75t_R``     0.087
+2      ``INVx1_ASAP7_75t_R``      0.087
+1      ``BUFx2_ASAP7_75t_R``      0.073
+1      ``BUFx4f_ASAP7_75t_R``     0.117
+1      ``TIEHIx1_ASAP7_75t_L``    0.044
+1      ``TIELOx1_ASAP7_75t_L``    0.044
+15     cluster                    1.487
+=====  =========================  ==========
 
 13.2 Spread
 -----------
