@@ -320,6 +320,136 @@ short record in this folder.
      - 0 beyond a stock block's
      - 53.8
      - ``r26_release_1_3``
+   * - 30
+     - spare clusters, first plan (52), spare flops clocked at placement
+     - global routing
+     - -16.7 (GR)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 31
+     - plan to the core edges with 1 um margin (55 clusters)
+     - global routing
+     - -42.4 (GR)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 32
+     - 31 with the spare flops' clocks tied (diagnostic)
+     - global routing
+     - -14.5 (GR)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 33
+     - 31 with the spare flops clocked after the tree
+     - global routing
+     - -43.6 (GR)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 34
+     - no cluster in the station gaps, station reach 75 um (45 clusters)
+     - global routing
+     - -52.5 (GR)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 35
+     - 34 with the L2 and merge clusters moved away
+     - global routing
+     - -64.9 (GR)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 36
+     - 34 without the L2 and merge clusters (42 clusters)
+     - global routing
+     - -35.3 (GR)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 37
+     - 34 to the final round (route gate floor 70 ps)
+     - final base layout
+     - -66.4 flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 38
+     - 36 to the final round (route gate floor 70 ps)
+     - final base layout
+     - -16.9 flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 39
+     - 34 with flop clocks tied until the tree, chained at placement
+     - final base layout
+     - -15.3 flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 40
+     - 36 with the flops connected as in 39
+     - final base layout
+     - +7.5 flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
+   * - 41
+     - 36 with flop clock and scan input tied until the tree (c1aa29d)
+     - final base layout, sign-off slack check
+     - +3.2 sign-off (-5.6 flow)
+     - -
+     - +14.0 (FF)
+     - -
+     - -
+     - 49.7 (placed)
+     - ``r30_spare_cells``
+   * - 42
+     - 41 with the L2 port's issue registers on one trunk tap (not committed)
+     - final base layout, sign-off slack check
+     - +1.9 sign-off (-13.3 flow)
+     - -
+     - +12.6 (FF)
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
 
 2. Sizing runs
 ==============

@@ -21,6 +21,14 @@ to the new base layout.
 
 ![Cells added by the ECO](doc/images/cmc_eco_added.png)
 
+The third picture shows the 42 spare cell clusters of release 1.4, which is
+in progress, highlighted on the final base layout of run 41 (commit
+c1aa29d, final DEF 5acb25ae, drawn by `make spare-picture`), a layout that
+misses setup and was not signed off. No cluster stands in the grey
+station columns.
+
+![Spare cell clusters](doc/images/cmc_spares.png)
+
 ## Releases
 
 | Release | Commit | Layout | What it is |
@@ -114,12 +122,30 @@ routed layout, keeps setup at SS +14.2 ps and hold at FF +12.9 ps
 Release 1.2 (commit a0bb8e9) and its record `runs/r20_release_1_2.rst`
 stay as they were.
 
+Release 1.4, release 1.3 with spare cell clusters for metal-only changes
+and the ECO rebuilt on it, is in progress and not signed off. Since release
+1.3, main carries the clusters in the flow (block specification, section
+13; commit c1aa29d), their reach check in `make ci` and the own checks, and
+the patch round's nets kept below the clock trunk's layers (commit
+df91aba). `make signoff` on main builds a base layout with clusters, which
+has not passed sign-off: every placement with clusters tried so far lost
+setup against release 1.3, after global routing and after the eco rounds
+(`runs/r30_spare_cells.rst`, runs 30 to 42). The layout views in `views/`
+and all figures on this page remain release 1.3's.
+
 Open:
 
+- Release 1.4: no base layout with clusters meets release 1.3's setup
+  floor of +18.5 ps at sign-off. The committed flow's base layout (run 41)
+  passed sign-off's slack check at +3.2 ps of setup and +14.0 ps of hold;
+  its other checks were not run, the ECO was not signed off on it, and
+  nothing was released.
 - The ECO layout's clock skew is 40.7 ps at SS, 1.5 ps over release 1.0's
   39.2 ps (base layout: 38.9 ps): a scan stitch wire of the patch runs
   43 um beside the east trunk and adds 2.0 fF to it
-  (`runs/r26_release_1_3.rst`, section 3). Not fixed.
+  (`runs/r26_release_1_3.rst`, section 3). With the patch's nets kept
+  below M6 (commit df91aba) the ECO rebuilt on release 1.3's base read
+  40.1 ps in sign-off's clock check; that layout is not released.
 - Beside the floor: the bus plan's longest unbuffered run is 89.9 um on
   both layouts against release 1.0's 89.8 um (every rule of 100 um met),
   and the ECO layout's utilization is 53.9% (its 357 added cells) against
