@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==============================================================
-Runs 30 to 42: spare cell clusters, placed before placement
+Runs 30 to 43: spare cell clusters, placed before placement
 ==============================================================
 
 1. Runs
@@ -12,8 +12,8 @@ Runs 30 to 42: spare cell clusters, placed before placement
 Release 1.4 is to carry spare cell clusters (block specification, section
 13) on release 1.3's flow, and the encode disable ECO rebuilt on that base.
 These runs placed the clusters and took the base layout through global
-routing or to its final round. None of them was signed off, and the ECO
-was not rebuilt on any of them. Every run used 8 threads, in two worktrees
+routing or to its final round, and run 43 built the ECO on run 41's base.
+None of them had a full sign-off. Every run used 8 threads, in two worktrees
 of the working tree with a build folder each, two runs at a time.
 
 As a reference, release 1.3's flow (commit 67811c2) was rebuilt to global
@@ -146,8 +146,46 @@ directions, and the eco rounds amplify it.
 On run 41's final layout: the spare reach check passed (29.4 um, station
 reach 72.4 um, no spare used), the floorplan check passed (8 chains of
 2,715 flops with the 42 spare flops on them, utilization 54.2% against
-release 1.3's 53.8%), and sign-off's slack check passed as given in
-section 1.
+release 1.3's 53.8%), the scan shift check sent 256 bits through each of
+the 8 chains on its netlist in 2,971 cycles, and sign-off's slack check
+passed as given in section 1. ``signoff run signoff/cmc.toml --only
+clocks,structure,equiv,electrical,placement,routing`` passed all six with
+no exception that names a spare cell. Its clock figures are worse than
+release 1.3's, as given in the following table (SS unless noted).
+
+=========================  ===========  ===========
+Figure                     Release 1.3  Run 41
+=========================  ===========  ===========
+Skew                       38.9 ps      53.4 ps
+Mean clock arrival         247.8 ps     274.6 ps
+Port register offset       9.7 ps       10.3 ps
+Clock-pin slew, TT         45.3 ps      46.0 ps
+=========================  ===========  ===========
+
+The encode disable ECO was built on run 41's layout as run 43 (``make
+eco-layout``, 8 threads). It added 350 cells, used no spare cell (the spare reach check
+passed on it with 0 of 630 used), resized 66 and moved none, and kept 989
+of its touched nets below M6. Its new flops went to chains 3 and 4.
+``signoff run signoff/cmc_eco.toml --only slack,frozen,clocks,goals``
+passed slack (36 of 36), frozen (4 of 4) and clocks (10 of 10). Its goals
+check reported an error, since a partial run measures none of the figures
+of the limits' goals; the ECO's own goals passed: 0 cells moved, 350 added
+(at most 390) and 1,362 nets rerouted (at most 1,500). Its figures are
+given in the following table against release 1.3's ECO layout.
+
+=========================  ===========  ==============
+Figure                     Release 1.3  ECO on run 41
+=========================  ===========  ==============
+Setup, SS                  +14.2 ps     +5.2 ps
+Hold, FF                   +12.9 ps     +7.3 ps
+Skew                       40.7 ps      53.3 ps
+Port register offset       10.4 ps      10.2 ps
+Clock-pin slew, TT         45.3 ps      46.0 ps
+=========================  ===========  ==============
+
+The ECO's skew is that of its base to 0.2 ps (53.4 ps), where release
+1.3's ECO added 1.8 ps to its base's 38.9 ps, so the patch's nets below M6
+keep it from the trunk. The base's own skew is 14.5 ps over release 1.3's.
 
 On run 41's placed layout, the same as the commit's: the floorplan check
 passed (8 chains of 2,709 and 2,710 flops before the spare flops join,
@@ -166,6 +204,25 @@ simulation passed on a placed layout of an earlier plan (52 clusters, flop
 clocks tied), with no exception. They were not run on a routed layout with
 clusters.
 
+The sign-off lines of runs 41 and 43 were these::
+
+   signoff 1.6d: cmc (block, asap7)
+   PASS  slack        36 of 36 items passed, 535 s
+   figures: period_ns=0.888 setup_slack_ns=0.003179 hold_slack_ns=0.014028
+   PASS  structure    6 of 6 items passed, 40 s
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  equiv        6 of 6 items passed, 350 s
+   PASS  electrical   13 of 13 items passed, 704 s
+   PASS  routing      5 of 5 items passed, 901 s
+   PASS  clocks       10 of 10 items passed, 2228 s
+
+   signoff 1.6d: cmc_eco (block, asap7)
+   PASS  frozen       4 of 4 items passed, 226 s
+   PASS  slack        36 of 36 items passed, 623 s
+   PASS  clocks       10 of 10 items passed, 2086 s
+   ERROR goals        3 of 7 items passed, 0 s
+   figures: period_ns=0.888 setup_slack_ns=0.005225 hold_slack_ns=0.007293
+
 5. Open
 =======
 
@@ -173,11 +230,16 @@ clusters.
   committed flow's layout (run 41) reads +3.2 ps at sign-off against the
   floor of +18.5 ps; its hold, +14.0 ps, meets the floor of +13.5 ps, and
   its utilization is 54.2%, 0.3% over the floor with the clusters' share.
-* The ECO was not rebuilt on a base with clusters, so its skew with the
-  patch's nets kept below M6 is known only on release 1.3's base: 40.1 ps
-  against 40.7 ps before and the floor of 39.2 ps (commit df91aba).
-* No layout with clusters was signed off, no views were written, and
-  release 1.4 was not made.
+* The ECO on run 41's base misses the floors of setup (+5.2 against
+  +14.2 ps), hold (+7.3 against +12.9 ps) and skew (53.3 against 39.2 ps);
+  the skew comes from the base.
+* Run 41's base misses the skew floor by 14.5 ps; the cause was not
+  traced.
+* Neither layout had a full sign-off: lock, bench, coverage, mutants,
+  gatesim, RTL, crossings, grid, antenna, power, IR, DRC, LVS, corners,
+  parasitics, sdc, constrained, exceptions, rebuilt, levels and faults
+  were not run on them, no views were written, and release 1.4 was not
+  made.
 * The trim round takes its plan whatever it costs in setup. A guard that
   kept the balance round's layout where the trim round loses setup would
   have left runs 37 and 42 at -16.1 and -1.5 ps before the touch-up. Not

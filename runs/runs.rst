@@ -450,6 +450,16 @@ short record in this folder.
      - -
      - -
      - ``r30_spare_cells``
+   * - 43
+     - encode disable ECO on run 41's base layout, patch nets below M6
+     - ECO layout, sign-off slack, frozen and clocks checks
+     - +5.2 sign-off
+     - -
+     - +7.3 (FF)
+     - -
+     - -
+     - -
+     - ``r30_spare_cells``
 
 2. Sizing runs
 ==============

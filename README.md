@@ -130,16 +130,19 @@ the patch round's nets kept below the clock trunk's layers (commit
 df91aba). `make signoff` on main builds a base layout with clusters, which
 has not passed sign-off: every placement with clusters tried so far lost
 setup against release 1.3, after global routing and after the eco rounds
-(`runs/r30_spare_cells.rst`, runs 30 to 42). The layout views in `views/`
+(`runs/r30_spare_cells.rst`, runs 30 to 43). The layout views in `views/`
 and all figures on this page remain release 1.3's.
 
 Open:
 
-- Release 1.4: no base layout with clusters meets release 1.3's setup
-  floor of +18.5 ps at sign-off. The committed flow's base layout (run 41)
-  passed sign-off's slack check at +3.2 ps of setup and +14.0 ps of hold;
-  its other checks were not run, the ECO was not signed off on it, and
-  nothing was released.
+- Release 1.4: no base layout with clusters meets release 1.3's floors.
+  The committed flow's base layout (run 41) passed sign-off's slack,
+  clocks, structure, equivalence, electrical, placement and routing checks,
+  at +3.2 ps of setup (floor +18.5 ps), +14.0 ps of hold (floor +13.5 ps)
+  and 53.4 ps of skew (floor 38.9 ps). The ECO on it passed slack, frozen
+  and clocks at +5.2 ps of setup, +7.3 ps of hold and 53.3 ps of skew,
+  with 350 cells added, none moved and no spare used. Neither had a full
+  sign-off, and nothing was released.
 - The ECO layout's clock skew is 40.7 ps at SS, 1.5 ps over release 1.0's
   39.2 ps (base layout: 38.9 ps): a scan stitch wire of the patch runs
   43 um beside the east trunk and adds 2.0 fF to it
