@@ -43,7 +43,7 @@ proc behind_gate {inst} {
     return 0
 }
 
-set leaves {}
+set ::leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
@@ -59,10 +59,24 @@ foreach net [$block getNets] {
     if {!$drives_registers || [string match ICG* [[$driver_inst getMaster] getName]]} continue
     if {[behind_gate $driver_inst]} continue
     lassign [$driver_inst getLocation] x y
-    lappend leaves [list $x $y $driver_inst]
+    lappend ::leaves [list $x $y $driver_inst]
 }
-if {![llength $leaves]} {
+if {![llength $::leaves]} {
     utl::error FLW 961 "no leaf buffer of the register tree found"
+}
+
+proc nearest_leaf {to_x to_y} {
+    set nearest ""
+    set distance 1e12
+    foreach leaf $::leaves {
+        lassign $leaf x y leaf_inst
+        set d [expr {abs($x - $to_x) + abs($y - $to_y)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest $leaf_inst
+        }
+    }
+    return $nearest
 }
 
 set hung 0
@@ -71,17 +85,7 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm clk]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} continue
     lassign [$clock_pin getAvgXY] -> pin_x pin_y
-
-    set nearest ""
-    set distance 1e12
-    foreach leaf $leaves {
-        lassign $leaf x y leaf_inst
-        set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$d < $distance} {
-            set distance $d
-            set nearest $leaf_inst
-        }
-    }
+    set nearest [nearest_leaf $pin_x $pin_y]
     set feed "NULL"
     foreach iterm [$nearest getITerms] {
         if {[$iterm isInputSignal]} {
@@ -131,22 +135,11 @@ foreach inst [$block getInsts] {
 }
 set spare_clocked 0
 foreach inst $spare_flops {
-    if {![string match $::env(SPARE_PREFIX)* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
     set clock_pin [$inst findITerm CLK]
     set tie [$clock_pin getNet]
     if {$tie eq "NULL" || [$tie getSigType] eq "CLOCK"} continue
     lassign [$inst getLocation] flop_x flop_y
-
-    set nearest ""
-    set distance 1e12
-    foreach leaf $leaves {
-        lassign $leaf x y leaf_inst
-        set d [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-        if {$d < $distance} {
-            set distance $d
-            set nearest $leaf_inst
-        }
-    }
+    set nearest [nearest_leaf $flop_x $flop_y]
     $tie setDoNotTouch 0
     foreach iterm [$nearest getITerms] {
         if {[$iterm isOutputSignal]} {
