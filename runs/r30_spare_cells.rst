@@ -245,5 +245,10 @@ The sign-off lines of runs 41 and 43 were these::
   have left runs 37 and 42 at -16.1 and -1.5 ps before the touch-up. Not
   built.
 * Run 42's register groups on one trunk tap are not committed.
+* A duplicate scan of the change against release 1.3's last commit lists
+  two pairs alike in shape: the scan chain walk of ``flow/cts_repair.tcl``
+  beside the branch walk of ``flow/clock_branches.tcl``, and the row
+  placement of ``flow/spare_cells.tcl`` beside that of the trunk buffers
+  in ``flow/clock_trunk.tcl``. Neither was merged.
 * The reach check's fault case names one cluster of the committed plan; a
   new plan needs a new choice.
