@@ -14,6 +14,10 @@ export ECO_HOLD_MARGIN        = 10
 export ECO_SLEW_MARGIN        = 10
 export ECO_CAP_MARGIN         = 10
 
+# Distance in um from a new delay buffer of the clock plan to the pin it
+# feeds beyond which the buffer is taken out again (flow/eco.tcl).
+export CLOCK_DELAY_REACH      = 5
+
 # Hold slack in ps under which the touch-up round buffers an endpoint, timed
 # as sign-off times the fast corner. A margin of 12 ps left +11.7 ps at FF in
 # sign-off, below the +12.1 ps of release 1.0.

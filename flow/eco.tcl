@@ -134,6 +134,59 @@ dict for {name change} $clock_plan {
 }
 utl::info FLW 987 "clock plan applied: $added delay buffers added, $removed removed"
 
+# New delay buffers are legalized at once, with every other cell held. One
+# that lands more than CLOCK_DELAY_REACH um from the pin it feeds is taken out
+# again: in a crowded spot, such as a repeater gap between two station
+# fences, the legalizer put them 15 to 24 um away, and their wire there and
+# back made one buffer cost two or three delay steps (a branch planned one
+# step later came 36 ps later). The branch then stays where it was. The
+# buffers that stay are held in place through the round's last legalization.
+set kept_delays {}
+if {$added} {
+    set held {}
+    set fresh {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        } elseif {[string match clock_delay* [$inst getName]]} {
+            lappend fresh $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set dropped 0
+    foreach inst $fresh {
+        set load ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+            }
+        }
+        if {$load eq ""} {
+            lappend kept_delays $inst
+            continue
+        }
+        set box [$inst getBBox]
+        set load_box [$load getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) - ([$load_box xMin] + [$load_box xMax]))
+                             + abs(([$box yMin] + [$box yMax]) - ([$load_box yMin] + [$load_box yMax]))) / 2.0 / $dbu}]
+        if {$distance > $::env(CLOCK_DELAY_REACH)} {
+            utl::info FLW 989 [format "delay buffer ahead of %s lands %.1f um away and is taken out" [$load getName] $distance]
+            remove_delay $inst
+            incr dropped
+        } else {
+            lappend kept_delays $inst
+        }
+    }
+    utl::info FLW 988 "[llength $kept_delays] new delay buffers kept, $dropped taken out again beyond $::env(CLOCK_DELAY_REACH) um"
+}
+
 # Port trim: clock drivers of port registers resized.
 # A second pass may take a driver back to the size it had.
 set resized 0
@@ -199,6 +252,12 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+foreach inst $kept_delays {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
