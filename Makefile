@@ -328,9 +328,25 @@ $(PORT_TRIM_PLAN): $(TOUCHUP_PLAN) flow/port_trim.tcl flow/port_trim_plan.py flo
 	  $(PORT_TRIM_SLEW_MAX) $@.new $(call port_trim_tables,second)
 	mv $@.new $@
 
+# Where the trim round lost more than TRIM_SETUP_LOSS_MAX ps of setup on its
+# final report, its layout gives way to the balance round's; its own reports
+# stay beside it, and trim_guard.txt says which layout went on.
+TRIM_GUARD = $(CLOCK_DIR)/trim_guard.txt
+trim_wns = awk '$$1 == "wns" && $$2 == "max" { print $$3; found = 1 } END { exit !found }' \
+	$(LAYOUT_WORK)/reports/asap7/cmc/$(1)/6_finish.rpt
+
 $(TRIM_GDS): $(STAMP_DIR)/trim.sum
 	@date +%s > $(STAMP_DIR)/trim.start
 	$(call eco_round,trim,$(BALANCE_RESULTS),,$(PROJECT_DIR)/$(TOUCHUP_SPEF),,$(PROJECT_DIR)/$(PORT_TRIM_PLAN))
+	@balance=$$($(call trim_wns,balance)) || { echo "no setup figure in the balance round's report"; exit 1; }; \
+	trim=$$($(call trim_wns,trim)) || { echo "no setup figure in the trim round's report"; exit 1; }; \
+	if awk -v b=$$balance -v t=$$trim -v m=$(TRIM_SETUP_LOSS_MAX) 'BEGIN { exit !(t < b - m) }'; then \
+	  for file in 6_final.odb 6_final.def 6_final.gds 6_1_fill.odb 6_1_fill.sdc; do \
+	    cp $(BALANCE_RESULTS)/$$file $(TRIM_RESULTS)/$$file || exit 1; done; \
+	  echo "trim round: setup $$trim ps against $$balance ps after the balance round; the balance round's layout goes on" | tee $(TRIM_GUARD); \
+	else \
+	  echo "trim round: setup $$trim ps against $$balance ps after the balance round; its layout goes on" | tee $(TRIM_GUARD); \
+	fi
 	$(call time_stage,trim)
 
 $(TRIM_PLAN): $(TRIM_GDS)

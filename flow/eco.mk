@@ -36,3 +36,9 @@ PORT_TRIM_SLEW_MAX            = 48
 # Leaf buffers of at most this many port registers may hand them up to the
 # net that feeds them.
 PORT_HOIST_MAX                = 4
+
+# Setup in ps that the trim round may lose against the balance round, on
+# each round's final report. Beyond it the touch-up round starts from the
+# balance round's layout: in two runs with spare cells the trim plan, which
+# judges port register offsets alone, cost 53 and 59 ps of setup.
+TRIM_SETUP_LOSS_MAX           = 5
