@@ -61,6 +61,7 @@ TRIM_GDS       := $(TRIM_RESULTS)/6_final.gds
 TRIM_PLAN      := $(BUILD_DIR)/clock/trim_plan.tcl
 TRIM_SPEF      := $(BUILD_DIR)/clock/trim.spef
 HOLD_LIST      := $(BUILD_DIR)/clock/hold_list.tcl
+SKEW_LIST      := $(BUILD_DIR)/clock/skew_list.tcl
 TOUCHUP_RESULTS := $(LAYOUT_WORK)/results/asap7/cmc/touchup
 TOUCHUP_GDS    := $(TOUCHUP_RESULTS)/6_final.gds
 FINAL_DIR      := $(BUILD_DIR)/final
@@ -130,7 +131,7 @@ ECO_INPUTS       = $(STAMP_DIR)/finish.sum $(CLOCK_PLAN) flow/eco.mk flow/eco.tc
                    $(BUS_LAYER_INPUTS)
 BALANCE_INPUTS   = $(STAMP_DIR)/eco.sum $(BALANCE_PLAN)
 TRIM_INPUTS      = $(STAMP_DIR)/balance.sum $(TOUCHUP_PLAN) $(PORT_TRIM_PLAN)
-TOUCHUP_INPUTS   = $(STAMP_DIR)/trim.sum $(TRIM_PLAN) $(HOLD_LIST)
+TOUCHUP_INPUTS   = $(STAMP_DIR)/trim.sum $(TRIM_PLAN) $(HOLD_LIST) $(SKEW_LIST)
 
 .PHONY: FORCE
 FORCE:
@@ -251,13 +252,13 @@ $(CLOCK_PLAN): $(FINISHED_GDS) flow/clock_plan.tcl flow/clock_branches.tcl
 
 # One eco round in a flow variant of its own: name, results of the layout it
 # starts from, clock plan (empty for none), parasitics, hold list (empty for
-# none) and port trim plan (empty for none).
+# none), port trim plan (empty for none) and skew list (empty for none).
 define eco_round
 	@mkdir -p $(LAYOUT_WORK)/results/asap7/cmc/$(1)
 	rm -f $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_1_fill.odb $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_final.*
 	cp $(2)/6_final.odb $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_0_eco_source.odb
 	cp $(2)/6_1_fill.sdc $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_0_eco_source.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=$(1) CLOCK_PLAN=$(3) ECO_SPEF=$(4) HOLD_LIST=$(5) PORT_TRIM=$(6) \
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) CLOCK_PLAN=$(3) ECO_SPEF=$(4) HOLD_LIST=$(5) PORT_TRIM=$(6) SKEW_LIST=$(7) \
 	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	@test -s $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_1_fill.odb || { echo "the $(1) round wrote no database"; exit 1; }
 	$(FLOW_MAKE) FLOW_VARIANT=$(1) do-6_report
@@ -362,9 +363,19 @@ $(HOLD_LIST): $(TRIM_PLAN) flow/hold_list.tcl flow/eco.mk
 	@grep '^hold list' $(CLOCK_DIR)/hold_list.log
 	mv $@.new $@
 
+# Registers that end setup paths under SKEW_LIST_MARGIN ps at the slow corner
+# and can capture one delay step later, on the same parasitics.
+$(SKEW_LIST): $(TRIM_PLAN) flow/skew_list.tcl flow/eco.mk
+	LAYOUT_DEF=$(TRIM_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" SKEW_LIB_FILES="$(call corner_libs,SS)" \
+	SKEW_SDC=$(FUNC_SDC) SKEW_SPEF=$(TRIM_SPEF) SKEW_LIST=$@.new SKEW_LIST_MARGIN=$(SKEW_LIST_MARGIN) \
+	SKEW_LIST_ROOM=$(SKEW_LIST_ROOM) SKEW_LIST_CELLS='$(SKEW_LIST_CELLS)' \
+	openroad -exit -no_init flow/skew_list.tcl > $(CLOCK_DIR)/skew_list.log 2>&1 || { tail -5 $(CLOCK_DIR)/skew_list.log; exit 1; }
+	@grep '^skew list: [0-9]' $(CLOCK_DIR)/skew_list.log
+	mv $@.new $@
+
 $(TOUCHUP_GDS): $(STAMP_DIR)/touchup.sum
 	@date +%s > $(STAMP_DIR)/touchup.start
-	$(call eco_round,touchup,$(TRIM_RESULTS),,$(PROJECT_DIR)/$(TRIM_SPEF),$(PROJECT_DIR)/$(HOLD_LIST))
+	$(call eco_round,touchup,$(TRIM_RESULTS),,$(PROJECT_DIR)/$(TRIM_SPEF),$(PROJECT_DIR)/$(HOLD_LIST),,$(PROJECT_DIR)/$(SKEW_LIST))
 	$(call time_stage,touchup)
 
 $(FINAL_GDS): $(TOUCHUP_GDS)

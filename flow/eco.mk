@@ -18,6 +18,14 @@ export ECO_CAP_MARGIN         = 10
 # feeds beyond which the buffer is taken out again (flow/eco.tcl).
 export CLOCK_DELAY_REACH      = 5
 
+# The touch-up round lets registers that end setup paths under
+# SKEW_LIST_MARGIN ps at SS capture one delay buffer later, where no path
+# that they launch to another register ends under SKEW_LIST_ROOM ps: one
+# step of 17 ps and 8 ps more. Cells of the block's scan flops only.
+SKEW_LIST_MARGIN              = 16
+SKEW_LIST_ROOM                = 25
+SKEW_LIST_CELLS               = SDFH*
+
 # Hold slack in ps under which the touch-up round buffers an endpoint, timed
 # as sign-off times the fast corner. A margin of 12 ps left +11.7 ps at FF in
 # sign-off, below the +12.1 ps of release 1.0.

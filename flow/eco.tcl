@@ -23,6 +23,10 @@ set hold_pins {}
 if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
     source $::env(HOLD_LIST)
 }
+set skew_pins {}
+if {[info exists ::env(SKEW_LIST)] && $::env(SKEW_LIST) ne ""} {
+    source $::env(SKEW_LIST)
+}
 set port_trim {}
 set port_hoist {}
 if {[info exists ::env(PORT_TRIM)] && $::env(PORT_TRIM) ne ""} {
@@ -53,10 +57,10 @@ report_worst_slack -max
 report_worst_slack -min
 utl::info FLW 981 "before the eco: $setup_ends setup, $hold_ends hold, $slew_pins slew and $cap_pins capacitance misses"
 
-utl::info FLW 985 "clock plan: [dict size $clock_plan] branches to change, [llength $hold_pins] listed hold misses"
+utl::info FLW 985 "clock plan: [dict size $clock_plan] branches to change, [llength $hold_pins] listed hold misses, [llength $skew_pins] registers to capture later"
 utl::info FLW 1011 "port trim: [dict size $port_trim] clock drivers to resize, [dict size $port_hoist] to hand their port registers up"
 
-if {$setup_ends + $hold_ends + $slew_pins + $cap_pins + [dict size $clock_plan] + [llength $hold_pins]
+if {$setup_ends + $hold_ends + $slew_pins + $cap_pins + [dict size $clock_plan] + [llength $hold_pins] + [llength $skew_pins]
         + [dict size $port_trim] + [dict size $port_hoist] == 0} {
     utl::info FLW 982 "nothing to repair, the layout stays as it is"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -134,6 +138,18 @@ dict for {name change} $clock_plan {
 }
 utl::info FLW 987 "clock plan applied: $added delay buffers added, $removed removed"
 
+# Registers of the skew list capture one delay buffer later.
+foreach pin $skew_pins {
+    set sta_pin [sta::find_pin $pin]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+        utl::error FLW 1121 "the skew list names $pin, which the layout lacks"
+    }
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $sta_pin \
+        -buffer_name clock_delay -net_name clock_delay_net
+    incr added
+}
+utl::info FLW 1122 "skew list applied: [llength $skew_pins] registers capture one delay buffer later"
+
 # New delay buffers are legalized at once, with every other cell held. One
 # that lands more than CLOCK_DELAY_REACH um from the pin it feeds is taken out
 # again: in a crowded spot, such as a repeater gap between two station
@@ -177,14 +193,14 @@ if {$added} {
         set distance [expr {(abs(([$box xMin] + [$box xMax]) - ([$load_box xMin] + [$load_box xMax]))
                              + abs(([$box yMin] + [$box yMax]) - ([$load_box yMin] + [$load_box yMax]))) / 2.0 / $dbu}]
         if {$distance > $::env(CLOCK_DELAY_REACH)} {
-            utl::info FLW 989 [format "delay buffer ahead of %s lands %.1f um away and is taken out" [$load getName] $distance]
+            utl::info FLW 1123 [format "delay buffer ahead of %s lands %.1f um away and is taken out" [$load getName] $distance]
             remove_delay $inst
             incr dropped
         } else {
             lappend kept_delays $inst
         }
     }
-    utl::info FLW 988 "[llength $kept_delays] new delay buffers kept, $dropped taken out again beyond $::env(CLOCK_DELAY_REACH) um"
+    utl::info FLW 1124 "[llength $kept_delays] new delay buffers kept, $dropped taken out again beyond $::env(CLOCK_DELAY_REACH) um"
 }
 
 # Port trim: clock drivers of port registers resized.
