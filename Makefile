@@ -166,7 +166,7 @@ $(STAMP_DIR)/balance.sum: $(BALANCE_PLAN) FORCE
 $(STAMP_DIR)/trim.sum: $(PORT_TRIM_PLAN) FORCE
 	$(call write_stamp,$(TRIM_INPUTS),)
 
-$(STAMP_DIR)/touchup.sum: $(HOLD_LIST) FORCE
+$(STAMP_DIR)/touchup.sum: $(HOLD_LIST) $(SKEW_LIST) FORCE
 	$(call write_stamp,$(TOUCHUP_INPUTS),)
 
 # ---------------------------------------------------------------------------

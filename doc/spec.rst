@@ -693,6 +693,17 @@ builds the leaves beneath the taps and the gates, each leaf driving at most
 32 registers, and delay buffers ahead of the early branches balance them on
 the extracted layout.
 
+A register normally takes the tap of its eighth. The L2 port's entry,
+issue select, issue pointer and ``unissued`` registers (653) all take the
+tap of their median register instead, since the block's longest setup path
+runs from the entries to the dispatch and back to ``unissued``, and the
+entries straddle the border of the first two eighths. The balance plan
+leaves the eight trunk taps as they stand and plans the other branches
+around them: a delay buffer at a tap stands on the trunk, whose wire is
+then routed again, and one such buffer once cost two steps. A new delay
+buffer that legalization puts more than 5 um from the pin it feeds is
+taken out again, since its wire there and back costs more than its step.
+
 The root, trunk, gate root and slice nets are routed on M6 and M7 under a
 rule of 160 nm width and 72 nm spacing. These layers allow only the widths
 of their width table (32, 160, 288 nm and up), and metal wider than 32 nm
@@ -722,7 +733,15 @@ behind the same gates, with its parent resized where no other port
 register lies below the parent. The branches do not track across corners
 alike (a gated branch with a long trunk comes later at FF, a tap branch
 with more cells later at SS), so a branch plan balanced at SS alone left
-port registers up to 13.6 ps from the mean at FF.
+port registers up to 13.6 ps from the mean at FF. The resizes also move
+internal registers behind the same drivers, and the plan does not weigh
+their setup: where the trim round's layout reads more than 5 ps less setup
+than the balance round's, the flow goes on from the balance round's layout.
+
+The last round, the touch-up, buffers the hold misses that sign-off's
+timer finds at FF, and lets the registers that end setup paths under
+16 ps at SS capture one delay buffer later, where none of them launches a
+path under 25 ps to a register that is not moved with it (useful skew).
 
 11. Modes and scan
 ==================
