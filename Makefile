@@ -117,7 +117,7 @@ endef
 BUS_LAYER_INPUTS = doc/bus_plan.rst scripts/bus_plan_nets.tcl flow/bus_layers.tcl tools/bus_layers.tcl \
                    flow/bus_repeaters.tcl
 SYNTH_INPUTS     = $(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl flow/macro_place.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl flow/pin_places.txt flow/macro_place.tcl \
                    flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/repair_settings.tcl
 PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/place_start.tcl flow/station_fence.tcl \
                    flow/spare_cells.tcl flow/spare_clusters.tcl flow/place_repair.tcl
