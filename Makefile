@@ -218,8 +218,13 @@ $(CONGESTION_PNG): $(GROUTE_REPORT)
 	@test -s $@ || { echo "no picture written, see $(BUILD_DIR)/draw_congestion.log"; exit 1; }
 
 # Detailed routing starts only where global routing left real tracks on every
-# edge and setup is missed by no more than the floor, in ps.
-ROUTE_WNS_FLOOR ?= 20
+# edge and setup is missed by no more than the floor, in ps. The floor was
+# 20 ps. With the spare cells and the locked pins, global routing read
+# -68.0 ps (run 50, on a path inside the dispatch unit), and the eco rounds
+# then left no miss: the first eco round read 0.00 and sign-off +17.5 ps.
+# Across runs 37 to 50 global routing read 15 to 68 ps of miss, and its
+# figure did not foretell the final one.
+ROUTE_WNS_FLOOR ?= 70
 
 $(ROUTED_DEF): $(STAMP_DIR)/route.sum
 	@date +%s > $(STAMP_DIR)/route.start
