@@ -460,6 +460,86 @@ short record in this folder.
      - -
      - -
      - ``r30_spare_cells``
+   * - 44
+     - 41 with the trunk taps left out of the branch plan
+     - final base layout, own clock report
+     - -13.4 flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r44_clock_balance``
+   * - 45
+     - 44 with the L2 port's issue registers on one trunk tap, touch-up from the balance round's layout
+     - final base layout, own clock report
+     - 0.00 flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r44_clock_balance``
+   * - 46
+     - 45 with the 5 um reach of new delay buffers and the trim guard (316a14c)
+     - final base layout, sign-off slack check
+     - -2.2 sign-off (-4.1 flow)
+     - -
+     - +10.1 (FF)
+     - -
+     - -
+     - -
+     - ``r44_clock_balance``
+   * - 47
+     - 46 with the touch-up round's skew list (a68d92d)
+     - final base layout, sign-off slack check
+     - +10.5 sign-off
+     - -
+     - +10.1 (FF)
+     - -
+     - -
+     - -
+     - ``r44_clock_balance``
+   * - 48
+     - clean clone of a68d92d: both layouts and their views; pins moved
+     - ECO layout, sign-off slack and frozen checks
+     - +10.5 sign-off (ECO)
+     - -
+     - +9.8 (FF, ECO)
+     - -
+     - -
+     - -
+     - ``r44_clock_balance``
+   * - 49
+     - clean clone of a68d92d, second build
+     - views of both layouts, equal to run 48's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r44_clock_balance``
+   * - 50
+     - clean clone of 0826873: pins at their locked places
+     - final base layout, sign-off slack check (route gate at 70 ps)
+     - +17.5 sign-off (0.00 flow)
+     - -
+     - +13.5 (FF)
+     - -
+     - -
+     - -
+     - ``r44_clock_balance``
+   * - 50 ECO
+     - encode disable ECO on run 50's base layout
+     - ECO layout, sign-off slack and frozen checks
+     - +17.7 sign-off
+     - -
+     - +13.5 (FF)
+     - -
+     - -
+     - -
+     - ``r44_clock_balance``
 
 2. Sizing runs
 ==============

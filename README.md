@@ -125,24 +125,39 @@ stay as they were.
 Release 1.4, release 1.3 with spare cell clusters for metal-only changes
 and the ECO rebuilt on it, is in progress and not signed off. Since release
 1.3, main carries the clusters in the flow (block specification, section
-13; commit c1aa29d), their reach check in `make ci` and the own checks, and
-the patch round's nets kept below the clock trunk's layers (commit
-df91aba). `make signoff` on main builds a base layout with clusters, which
-has not passed sign-off: every placement with clusters tried so far lost
-setup against release 1.3, after global routing and after the eco rounds
-(`runs/r30_spare_cells.rst`, runs 30 to 43). The layout views in `views/`
-and all figures on this page remain release 1.3's.
+13; commit c1aa29d), their reach check in `make ci` and the own checks, the
+patch round's nets kept below the clock trunk's layers (commit df91aba),
+changes of the clock rounds against the insertion delay, skew and setup
+that the clusters had cost (commits e2e9c42 to a68d92d, record
+`runs/r44_clock_balance.rst`), and the pins at their locked places from a
+table (commit 0826873). The layout views in `views/` and all figures in the
+table above remain release 1.3's.
 
 Open:
 
-- Release 1.4: no base layout with clusters meets release 1.3's floors.
-  The committed flow's base layout (run 41) passed sign-off's slack,
-  clocks, structure, equivalence, electrical, placement and routing checks,
-  at +3.2 ps of setup (floor +18.5 ps), +14.0 ps of hold (floor +13.5 ps)
-  and 53.4 ps of skew (floor 38.9 ps). The ECO on it passed slack, frozen
-  and clocks at +5.2 ps of setup, +7.3 ps of hold and 53.3 ps of skew,
-  with 350 cells added, none moved and no spare used. Neither had a full
-  sign-off, and nothing was released.
+- Release 1.4 is not made. Its clean builds of a68d92d (runs 48 and 49)
+  wrote the same layouts and views twice, but 578 pins of the west and
+  east edges stood up to 0.288 um from their locked places: the pin placer
+  had followed the cell placement, which the clusters changed (run 41
+  already had it). Commit 0826873 places every pin from the locked table.
+  On the moved-pin layout the base read +10.5 ps of setup at SS (floor
+  +18.5), +10.1 ps of hold at FF (floor +13.5), 41.5 ps of skew (floor
+  38.9) and 265.3 ps of insertion delay (floor 271.2); the ECO on it added
+  356 cells, moved none, and passed slack and frozen.
+- The first build with the pins at their locked places (run 50, a clean
+  clone of 0826873, its LEF and pin order view byte for byte release
+  1.3's) passed sign-off's slack check at +17.5 ps of setup at SS (floor
+  +18.5 ps) and +13.5 ps of hold at FF (floor +13.5 ps), with 270.2 ps of
+  insertion delay (floor 271.2 ps) and 9.6 ps of port register offset
+  (floor 9.7 ps) in the own clock report. Its skew at SS is 57.3 ps (floor
+  38.9 ps), set by one SRAM clock pin, `u_bank0.u_state0.u_macro`, 41 ps
+  after the mean arrival; not traced. The ECO on it added 363 cells, moved
+  none, and passed sign-off's slack and frozen checks at +17.7 ps of setup
+  (ECO floor +14.2 ps) and +13.5 ps of hold (ECO floor +12.9 ps). No other
+  check and no release run was made on either layout.
+- Global routing reads up to 68 ps of setup miss on the layouts with
+  spare cells, and the route gate's floor is now 70 ps (commit 2ddf47f);
+  the eco rounds then left no miss in run 50.
 - The ECO layout's clock skew is 40.7 ps at SS, 1.5 ps over release 1.0's
   39.2 ps (base layout: 38.9 ps): a scan stitch wire of the patch runs
   43 um beside the east trunk and adds 2.0 fF to it
