@@ -183,9 +183,10 @@ places, stopped at the route gate (global routing -67.97 ps on
 ``u_dispatch.desc_head[2]`` to ``u_dispatch.out_count[2]``, against the
 floor of 20 ps) and was then let through with the floor at 70 ps on the
 command line; commit 2ddf47f makes 70 ps the floor. Its base layout (final
-DEF in the run's build, placed DEF 88b23e1e, the same as CI's on 0826873)
-gave the following figures. Its LEF and pin order view are byte for byte
-release 1.3's.
+DEF 6b3e40d9, placed DEF 88b23e1e, the same as CI's on 0826873) gave the
+following figures. ``make signoff-inputs`` built both layouts and their
+views in 60 minutes; the LEF and pin order view of each layout are byte
+for byte release 1.3's.
 
 =========================  ===========  ===============================
 Figure                     Floor (1.3)  Run 50
@@ -208,7 +209,7 @@ clock pin of the SRAM ``u_bank0.u_state0.u_macro`` at 270.2 ps at SS, 41 ps
 after the mean, and it alone sets the skew. Its path through the SRAM's
 own clock buffer to the leaf it was hung from was not traced.
 
-The encode disable ECO on run 50's base added 363 cells (at most 390),
+The encode disable ECO on run 50's base (final DEF 37762de0) added 363 cells (at most 390),
 resized 26, moved none, and kept 989 of its 1,012 touched nets to M2-M5.
 ``signoff run signoff/cmc_eco.toml --only slack,frozen`` passed both: setup
 +17.7 ps at SS (ECO floor +14.2 ps), hold +13.5 ps at FF (ECO floor
@@ -222,8 +223,8 @@ placement.
   views, but with moved pins (section 2.4); run 50 has the pins in place
   and was not signed off in full: only the slack check and the own clock
   report were run on its base layout, and the slack and frozen checks on
-  its ECO layout. Its views were still being built when this record was
-  written.
+  its ECO layout. Its views were built once and not compared with a second
+  build.
 * Run 50's skew at SS, 57.3 ps against the floor of 38.9 ps, comes from
   one SRAM clock pin (section 3). Not traced.
 * Run 50's setup at SS, +17.5 ps, is 1.0 ps under the floor of +18.5 ps.
