@@ -112,11 +112,12 @@ sides.
 * Write data. ``cmc`` returns 64 write-data credits after initialization, one
   pulse a cycle, and afterwards one pulse for each beat that has left its
   write queue. Freed credits are withheld while the queue's SRAM holds data,
-  and returned once it is empty. The L2 may send a beat in any cycle in which
+  and returned once it is empty. The initial credits wait with the freed ones
+  and are withheld in the same way. The L2 may send a beat in any cycle in which
   it holds a credit, and every beat it sends is accepted.
 * Read data. The L2 grants one credit with each pulse of
-  ``l2_rdata_credit``, and grants none before it has received the first
-  request credit. ``cmc`` sends one ``l2_rdata`` beat for each credit. Up to
+  ``l2_rdata_credit``, and grants none before the cycle of the first request
+  credit pulse. ``cmc`` sends one ``l2_rdata`` beat for each credit. Up to
   255 credits may be outstanding.
 
 Write data beats are sent in the order of their requests (WRITE and
@@ -381,11 +382,14 @@ two tiles of one metadata line        independent, as different tiles; the
 metadata miss                         every later request waits until the
                                       line is filled; the victim is written
                                       back first if dirty
-victim choice                         an invalid way first, else the
-                                      pseudo-LRU way; a line with a pending
-                                      state update is never chosen; with
-                                      every way of the set pinned the miss
-                                      waits until one way is released
+victim choice                         the lowest invalid way, else the way
+                                      of the set's 3-bit pseudo-LRU tree,
+                                      which points away from the way last
+                                      hit or filled, else, where that way is
+                                      pinned by a pending state update, the
+                                      lowest unpinned way; with every way of
+                                      the set pinned the miss waits until
+                                      one way is released
 CONFIG                                waits until every earlier request has
                                       completed (read data returned, merges
                                       closed, packer empty, state written),

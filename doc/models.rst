@@ -239,8 +239,9 @@ Variant                     Counterexample found
 ==============================
 
 The models needed the rules below. Rules M1, M3 and M4 are stated in the
-Berehynia-CMC specification, sections 3.2 and 3.4. Rules M2, M5 and M6 are
-not stated there or in the interface specification yet.
+Berehynia-CMC specification, sections 3.2 and 3.4, and rule M2 in its
+section 3.6. Rules M5 and M6 are stated in the interface specification,
+sections 3.4 and 5.3.
 
 M1. A partial write that was issued to join an open merge slot is replayed
 at P3 if the slot stopped accepting writes after issue. Without this rule
@@ -283,7 +284,7 @@ the old region landed after the copy.
 M6. The reference model treats a partial write to a tile of state 11 to 15
 as a write to an uncompressed tile, because such a tile reads as
 uncompressed (interface specification, section 5.1). Section 5.3 of the
-interface specification lists states 0 to 10 only.
+interface specification lists states 0 and 11 to 15 together.
 
 7. Bench tests from the counterexamples
 =======================================

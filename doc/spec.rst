@@ -372,8 +372,10 @@ registers are reset. Data registers, the stations and the macros are not.
 The reset must be held for 8 cycles: 2 to reach the units, and the rest so
 that every pipeline stage is cleared with margin. After the release each
 bank clears the valid bits and the pseudo-LRU bits of its 128 sets, one set
-a cycle, and the credits are then returned. The first request credit comes
-132 cycles after ``rst_n`` rises.
+a cycle, and the credits are then returned. Counted from the cycle in
+which ``rst_n`` is presented high, as the interface specification counts
+latencies (section 8), the first write-data credit comes 132 cycles later
+and the first request credit 133.
 
 8. Unit interfaces
 ==================
