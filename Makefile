@@ -61,7 +61,6 @@ TRIM_GDS       := $(TRIM_RESULTS)/6_final.gds
 TRIM_PLAN      := $(BUILD_DIR)/clock/trim_plan.tcl
 TRIM_SPEF      := $(BUILD_DIR)/clock/trim.spef
 HOLD_LIST      := $(BUILD_DIR)/clock/hold_list.tcl
-SKEW_LIST      := $(BUILD_DIR)/clock/skew_list.tcl
 TOUCHUP_RESULTS := $(LAYOUT_WORK)/results/asap7/cmc/touchup
 TOUCHUP_GDS    := $(TOUCHUP_RESULTS)/6_final.gds
 FINAL_DIR      := $(BUILD_DIR)/final
@@ -117,10 +116,10 @@ endef
 BUS_LAYER_INPUTS = doc/bus_plan.rst scripts/bus_plan_nets.tcl flow/bus_layers.tcl tools/bus_layers.tcl \
                    flow/bus_repeaters.tcl
 SYNTH_INPUTS     = $(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl flow/pin_places.txt flow/macro_place.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl flow/macro_place.tcl \
                    flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/repair_settings.tcl
-PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/place_start.tcl flow/station_fence.tcl \
-                   flow/spare_cells.tcl flow/spare_clusters.tcl flow/place_repair.tcl
+PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/station_fence.tcl \
+                   flow/place_repair.tcl
 CTS_INPUTS       = $(STAMP_DIR)/place.sum flow/clock.mk flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
                    flow/repair_settings.tcl tools/trunk_layers.tcl $(FUNC_SDC)
 GROUTE_INPUTS    = $(STAMP_DIR)/cts.sum flow/route.mk flow/global_route_settings.tcl flow/repair_settings.tcl \
@@ -131,7 +130,7 @@ ECO_INPUTS       = $(STAMP_DIR)/finish.sum $(CLOCK_PLAN) flow/eco.mk flow/eco.tc
                    $(BUS_LAYER_INPUTS)
 BALANCE_INPUTS   = $(STAMP_DIR)/eco.sum $(BALANCE_PLAN)
 TRIM_INPUTS      = $(STAMP_DIR)/balance.sum $(TOUCHUP_PLAN) $(PORT_TRIM_PLAN)
-TOUCHUP_INPUTS   = $(STAMP_DIR)/trim.sum $(TRIM_PLAN) $(HOLD_LIST) $(SKEW_LIST)
+TOUCHUP_INPUTS   = $(STAMP_DIR)/trim.sum $(TRIM_PLAN) $(HOLD_LIST)
 
 .PHONY: FORCE
 FORCE:
@@ -166,7 +165,7 @@ $(STAMP_DIR)/balance.sum: $(BALANCE_PLAN) FORCE
 $(STAMP_DIR)/trim.sum: $(PORT_TRIM_PLAN) FORCE
 	$(call write_stamp,$(TRIM_INPUTS),)
 
-$(STAMP_DIR)/touchup.sum: $(HOLD_LIST) $(SKEW_LIST) FORCE
+$(STAMP_DIR)/touchup.sum: $(HOLD_LIST) FORCE
 	$(call write_stamp,$(TOUCHUP_INPUTS),)
 
 # ---------------------------------------------------------------------------
@@ -218,13 +217,8 @@ $(CONGESTION_PNG): $(GROUTE_REPORT)
 	@test -s $@ || { echo "no picture written, see $(BUILD_DIR)/draw_congestion.log"; exit 1; }
 
 # Detailed routing starts only where global routing left real tracks on every
-# edge and setup is missed by no more than the floor, in ps. The floor was
-# 20 ps. With the spare cells and the locked pins, global routing read
-# -68.0 ps (run 50, on a path inside the dispatch unit), and the eco rounds
-# then left no miss: the first eco round read 0.00 and sign-off +17.5 ps.
-# Across runs 37 to 50 global routing read 15 to 68 ps of miss, and its
-# figure did not foretell the final one.
-ROUTE_WNS_FLOOR ?= 70
+# edge and setup is missed by no more than the floor, in ps.
+ROUTE_WNS_FLOOR ?= 20
 
 $(ROUTED_DEF): $(STAMP_DIR)/route.sum
 	@date +%s > $(STAMP_DIR)/route.start
@@ -257,13 +251,13 @@ $(CLOCK_PLAN): $(FINISHED_GDS) flow/clock_plan.tcl flow/clock_branches.tcl
 
 # One eco round in a flow variant of its own: name, results of the layout it
 # starts from, clock plan (empty for none), parasitics, hold list (empty for
-# none), port trim plan (empty for none) and skew list (empty for none).
+# none) and port trim plan (empty for none).
 define eco_round
 	@mkdir -p $(LAYOUT_WORK)/results/asap7/cmc/$(1)
 	rm -f $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_1_fill.odb $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_final.*
 	cp $(2)/6_final.odb $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_0_eco_source.odb
 	cp $(2)/6_1_fill.sdc $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_0_eco_source.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=$(1) CLOCK_PLAN=$(3) ECO_SPEF=$(4) HOLD_LIST=$(5) PORT_TRIM=$(6) SKEW_LIST=$(7) \
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) CLOCK_PLAN=$(3) ECO_SPEF=$(4) HOLD_LIST=$(5) PORT_TRIM=$(6) \
 	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	@test -s $(LAYOUT_WORK)/results/asap7/cmc/$(1)/6_1_fill.odb || { echo "the $(1) round wrote no database"; exit 1; }
 	$(FLOW_MAKE) FLOW_VARIANT=$(1) do-6_report
@@ -334,25 +328,9 @@ $(PORT_TRIM_PLAN): $(TOUCHUP_PLAN) flow/port_trim.tcl flow/port_trim_plan.py flo
 	  $(PORT_TRIM_SLEW_MAX) $@.new $(call port_trim_tables,second)
 	mv $@.new $@
 
-# Where the trim round lost more than TRIM_SETUP_LOSS_MAX ps of setup on its
-# final report, its layout gives way to the balance round's; its own reports
-# stay beside it, and trim_guard.txt says which layout went on.
-TRIM_GUARD = $(CLOCK_DIR)/trim_guard.txt
-trim_wns = awk '$$1 == "wns" && $$2 == "max" { print $$3; found = 1 } END { exit !found }' \
-	$(LAYOUT_WORK)/reports/asap7/cmc/$(1)/6_finish.rpt
-
 $(TRIM_GDS): $(STAMP_DIR)/trim.sum
 	@date +%s > $(STAMP_DIR)/trim.start
 	$(call eco_round,trim,$(BALANCE_RESULTS),,$(PROJECT_DIR)/$(TOUCHUP_SPEF),,$(PROJECT_DIR)/$(PORT_TRIM_PLAN))
-	@balance=$$($(call trim_wns,balance)) || { echo "no setup figure in the balance round's report"; exit 1; }; \
-	trim=$$($(call trim_wns,trim)) || { echo "no setup figure in the trim round's report"; exit 1; }; \
-	if awk -v b=$$balance -v t=$$trim -v m=$(TRIM_SETUP_LOSS_MAX) 'BEGIN { exit !(t < b - m) }'; then \
-	  for file in 6_final.odb 6_final.def 6_final.gds 6_1_fill.odb 6_1_fill.sdc; do \
-	    cp $(BALANCE_RESULTS)/$$file $(TRIM_RESULTS)/$$file || exit 1; done; \
-	  echo "trim round: setup $$trim ps against $$balance ps after the balance round; the balance round's layout goes on" | tee $(TRIM_GUARD); \
-	else \
-	  echo "trim round: setup $$trim ps against $$balance ps after the balance round; its layout goes on" | tee $(TRIM_GUARD); \
-	fi
 	$(call time_stage,trim)
 
 $(TRIM_PLAN): $(TRIM_GDS)
@@ -368,19 +346,9 @@ $(HOLD_LIST): $(TRIM_PLAN) flow/hold_list.tcl flow/eco.mk
 	@grep '^hold list' $(CLOCK_DIR)/hold_list.log
 	mv $@.new $@
 
-# Registers that end setup paths under SKEW_LIST_MARGIN ps at the slow corner
-# and can capture one delay step later, on the same parasitics.
-$(SKEW_LIST): $(TRIM_PLAN) flow/skew_list.tcl flow/eco.mk
-	LAYOUT_DEF=$(TRIM_RESULTS)/6_final.def LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" SKEW_LIB_FILES="$(call corner_libs,SS)" \
-	SKEW_SDC=$(FUNC_SDC) SKEW_SPEF=$(TRIM_SPEF) SKEW_LIST=$@.new SKEW_LIST_MARGIN=$(SKEW_LIST_MARGIN) \
-	SKEW_LIST_ROOM=$(SKEW_LIST_ROOM) SKEW_LIST_CELLS='$(SKEW_LIST_CELLS)' \
-	openroad -exit -no_init flow/skew_list.tcl > $(CLOCK_DIR)/skew_list.log 2>&1 || { tail -5 $(CLOCK_DIR)/skew_list.log; exit 1; }
-	@grep '^skew list: [0-9]' $(CLOCK_DIR)/skew_list.log
-	mv $@.new $@
-
 $(TOUCHUP_GDS): $(STAMP_DIR)/touchup.sum
 	@date +%s > $(STAMP_DIR)/touchup.start
-	$(call eco_round,touchup,$(TRIM_RESULTS),,$(PROJECT_DIR)/$(TRIM_SPEF),$(PROJECT_DIR)/$(HOLD_LIST),,$(PROJECT_DIR)/$(SKEW_LIST))
+	$(call eco_round,touchup,$(TRIM_RESULTS),,$(PROJECT_DIR)/$(TRIM_SPEF),$(PROJECT_DIR)/$(HOLD_LIST))
 	$(call time_stage,touchup)
 
 $(FINAL_GDS): $(TOUCHUP_GDS)
@@ -398,20 +366,6 @@ $(ROUTED_PNG): $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" LAYOUT_VIEW=routed \
 	openroad -exit -no_init flow/draw_layout.tcl > $(BUILD_DIR)/draw_routed.log 2>&1
 	@test -s $@ || { echo "no picture written, see $(BUILD_DIR)/draw_routed.log"; exit 1; }
-
-# The spare cell clusters, highlighted on the final layout
-SPARES_PNG := $(BUILD_DIR)/cmc_spares.png
-.PHONY: spare-picture
-spare-picture: $(SPARES_PNG)
-
-$(SPARES_PNG): $(FINAL_DEF) flow/draw_layout.tcl
-	awk -v prefix='$(call config_value,SPARE_PREFIX)' '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
-	  on && $$1 == "-" && index($$2, prefix) == 1 { print $$2 }' $(FINAL_DEF) > $(BUILD_DIR)/spare_cells.txt
-	@test -s $(BUILD_DIR)/spare_cells.txt || { echo "no spare cells in $(FINAL_DEF)"; exit 1; }
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
-	LAYOUT_HIGHLIGHT=$(BUILD_DIR)/spare_cells.txt openroad -exit -no_init flow/draw_layout.tcl > $(BUILD_DIR)/draw_spares.log 2>&1
-	@grep 'cells highlighted' $(BUILD_DIR)/draw_spares.log
-	@test -s $@ || { echo "no picture written, see $(BUILD_DIR)/draw_spares.log"; exit 1; }
 
 $(PLACED_PNG): $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEF_FILES="$(LAYOUT_LEF_FILES)" \
@@ -536,7 +490,7 @@ early: $(PLACED_DEF)
 # The project's own checks that sign-off does not make. Other targets join
 # the list as they are written.
 OWN_CHECKS ?= clock-report check-floorplan check-floorplan-final \
-              bus-plan slvt-share utilization latency scan-shift four-state spare-reach spare-reach-placed views-check
+              bus-plan slvt-share utilization latency scan-shift four-state views-check
 
 # Sign-off of a block this size fits in memory with 4 cores.
 SIGNOFF_CORES ?= 4
@@ -595,7 +549,6 @@ bench:
 	signoff run signoff/cmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Every landing: the tests of the model, the bench on the RTL and on the
-# ECO's patched copy, the flow through placement with its checks and the
-# spare cells' reach, the equivalence of the placed netlist and the early
-# sign-off of the placement.
-ci: test-model bench eco-test-model eco-bench place check-floorplan check-floorplan-fault spare-reach-placed equivalence early
+# ECO's patched copy, the flow through placement with its checks, the
+# equivalence of the placed netlist and the early sign-off of the placement.
+ci: test-model bench eco-test-model eco-bench place check-floorplan check-floorplan-fault equivalence early

@@ -131,7 +131,7 @@ eco-views-check: eco-views
 # so the sub-make takes the ECO layout and the release netlist as they are:
 # run 19's own checks rebuilt release 1.1's flow from the patched RTL instead. The
 # clock report and the floorplan check name their layout themselves.
-ECO_CHECKS = bus-plan slvt-share utilization latency scan-shift four-state spare-reach
+ECO_CHECKS = bus-plan slvt-share utilization latency scan-shift four-state
 
 eco-clock-report: $(ECO_FINAL_DEF)
 	$(call clock_report_all,$(ECO_FINAL_DEF),extract,eco)

@@ -384,16 +384,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend lengths $length
     incr stitched $length
 }
-# Spare flops join the chains only after the clock tree is built, so they
-# are counted apart; the scan shift check walks them on the final layout.
-set spare_prefix [setting SPARE_PREFIX]
 set scan_flops 0
-set spare_flops 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match ${spare_prefix}* [$inst getName]]} {
-        incr spare_flops
-    } else {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
         incr scan_flops
     }
 }
@@ -406,8 +399,8 @@ foreach inst [$block getInsts] {
 verdict "scan chains" [expr {![llength $chain_faults]}] "$chains chains [lrange $chain_faults 0 2]"
 verdict "chain lengths" [expr {[llength $lengths] == $chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
     "lengths $lengths"
-verdict "every flop in a chain" [expr {$stitched - $spare_flops <= $scan_flops && $stitched >= $scan_flops && $plain_flops == 0}] \
-    "$stitched stitched of $scan_flops scan flops and $spare_flops spare flops, $plain_flops flops without scan"
+verdict "every flop in a chain" [expr {$stitched == $scan_flops && $plain_flops == 0}] \
+    "$stitched stitched of $scan_flops scan flops, $plain_flops flops without scan"
 
 # ---------------------------------------------------------------------------
 # Routing layers

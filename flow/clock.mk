@@ -43,10 +43,6 @@ export CLOCK_GATE_CLUSTER
 export CLOCK_GATE_REACH      ?= 30
 export CLOCK_GATE_TAP_LOAD   ?= 8
 
-# Registers that share one trunk tap, as regular expressions of instance
-# names: the L2 port's request entries and issue state.
-export CLOCK_TAP_GROUPS       = {^u_l2_port\.(entry|issue_select|issue_pointer|unissued)[[$$]}
-
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------

@@ -66,14 +66,9 @@ set step [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $dela
 # a first layout of release 1.3 remove 87 delay buffers, and the tap branches
 # then spread over 44 ps (below).
 #
-# The trunk taps keep their delay buffers and gain none: a buffer at a tap
-# stands on the tap's trunk net, whose wire the eco round then routes again.
-# Taking one out of clock_tap_1 left that tap 1 ps earlier and clock_tap_0
-# 25 ps later, since the tap's wire then joined the trunk; adding one to
-# each tap in run 41's eco round moved clock_tap_0 by 36 ps instead of one
-# step (14 ps more wire to it on the rerouted trunk, and a slow delay buffer
-# behind it), and every other branch was then raised to that tap. The other
-# branches are planned around the taps as they stand.
+# The delay buffer ahead of a trunk tap stays: it stands on the tap's trunk
+# net, and taking it out of clock_tap_1 left that tap 1 ps earlier and
+# clock_tap_0 25 ps later, since the tap's wire then joined the trunk.
 set plan_spread_slack 1.0
 
 proc planned_means {means chains target step} {
@@ -81,12 +76,8 @@ proc planned_means {means chains target step} {
     set planned {}
     set changes 0
     dict for {name mean} $means {
-        if {[string match clock_tap_* $name]} {
-            set change 0
-        } else {
-            set change [expr {round(($target - $mean) / $step)}]
-            set change [expr {max($change, -[dict get $chains $name])}]
-        }
+        set change [expr {round(($target - $mean) / $step)}]
+        set change [expr {max($change, -[dict get $chains $name])}]
         if {$change != 0} {
             dict set plan $name $change
             incr changes [expr {abs($change)}]
@@ -107,9 +98,7 @@ dict for {name mean} $means {
 }
 set candidates {}
 set best_spread 1e9
-# A branch that cannot move lands within half a step of the target as the
-# others do, so the search starts half a step below the floor.
-for {set offset [expr {-$step / 2.0}]} {$offset < $step} {set offset [expr {$offset + 0.5}]} {
+for {set offset 0.0} {$offset < $step} {set offset [expr {$offset + 0.5}]} {
     lassign [planned_means $means $removable [expr {$floor + $offset}] $step] candidate values changes
     set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     lappend candidates [list $spread $changes $candidate $values [expr {$floor + $offset}]]

@@ -349,43 +349,13 @@ for {set index 0} {$index < $tap_count} {incr index} {
     lappend taps [add_buffer clock_tap_$index $::env(CLOCK_TRUNK_CELL) $x [free_height $x $corridor_y] $half]
 }
 
-# Each register goes to the tap of its slice. The registers of a group in
-# CLOCK_TAP_GROUPS all go to the tap of the group's median register instead.
-# The block's longest setup path runs from the L2 port's entry registers,
-# which placement spreads across the border of the first two slices, to
-# unissued; with launch and capture under different taps it lost up to
-# 50 ps to the skew between their branches.
-proc register_slice {iterm} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu_value}]
-    set slice [expr {int(($x - $::core_x0) / ($::core_x1 - $::core_x0) * $::tap_total)}]
-    return [expr {max(0, min($::tap_total - 1, $slice))}]
-}
-set ::dbu_value $dbu
-set ::tap_total $tap_count
-set group_slice {}
-foreach pattern $::env(CLOCK_TAP_GROUPS) {
-    set slices {}
-    foreach iterm $registers {
-        if {[regexp $pattern [string map {\\ {}} [[$iterm getInst] getName]]]} {
-            lappend slices [register_slice $iterm]
-        }
-    }
-    if {![llength $slices]} {
-        utl::error FLW 1109 "no register matches the clock tap group $pattern"
-    }
-    set slice [lindex [lsort -integer $slices] [expr {[llength $slices] / 2}]]
-    dict set group_slice $pattern $slice
-    utl::info FLW 1110 "clock tap group $pattern: [llength $slices] registers on tap $slice"
-}
+# Each register goes to the tap of its slice.
 set tap_loads [lrepeat $tap_count 0]
 foreach iterm $registers {
-    set slice [register_slice $iterm]
-    dict for {pattern group} $group_slice {
-        if {[regexp $pattern [string map {\\ {}} [[$iterm getInst] getName]]]} {
-            set slice $group
-        }
-    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set slice [expr {int(($x - $core_x0) / $core_width * $tap_count)}]
+    set slice [expr {max(0, min($tap_count - 1, $slice))}]
     $iterm connect [lindex $taps $slice]
     lset tap_loads $slice [expr {[lindex $tap_loads $slice] + 1}]
 }

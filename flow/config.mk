@@ -85,7 +85,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # Placement
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.62
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place_start.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/station_fence.tcl
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -94,24 +94,6 @@ export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/repair_settings.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_settings.tcl
 
-
-# ---------------------------------------------------------------------------
-# Spare cells
-# ---------------------------------------------------------------------------
-# Clusters for metal-only changes (block specification, spare cells), placed
-# and fixed before global placement at the middles of flow/spare_clusters.tcl.
-# One cluster: kind:cell:count for each type, and its own ties.
-export SPARE_PREFIX          = spare_
-export SPARE_CELLS           = flop:SDFHx1_ASAP7_75t_L:1 and2:AND2x2_ASAP7_75t_R:2 nand2:NAND2x1_ASAP7_75t_R:1 \
-                               oa21:OA21x2_ASAP7_75t_R:1 ao21:AO21x1_ASAP7_75t_R:1 ao22:AO22x1_ASAP7_75t_R:1 \
-                               or2:OR2x2_ASAP7_75t_R:1 nor2:NOR2x1_ASAP7_75t_R:1 inv:INVx1_ASAP7_75t_R:2 \
-                               buf2:BUFx2_ASAP7_75t_R:1 buf4:BUFx4f_ASAP7_75t_R:1
-export SPARE_TIE_HIGH        = TIEHIx1_ASAP7_75t_L
-export SPARE_TIE_LOW         = TIELOx1_ASAP7_75t_L
-# Reach in um from every standard cell to the middle of a full cluster,
-# outside the station columns and inside them.
-export SPARE_REACH           = 30
-export SPARE_STATION_REACH   = 75
 
 # ---------------------------------------------------------------------------
 # Later stages

@@ -43,7 +43,7 @@ proc behind_gate {inst} {
     return 0
 }
 
-set ::leaves {}
+set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
@@ -59,24 +59,10 @@ foreach net [$block getNets] {
     if {!$drives_registers || [string match ICG* [[$driver_inst getMaster] getName]]} continue
     if {[behind_gate $driver_inst]} continue
     lassign [$driver_inst getLocation] x y
-    lappend ::leaves [list $x $y $driver_inst]
+    lappend leaves [list $x $y $driver_inst]
 }
-if {![llength $::leaves]} {
+if {![llength $leaves]} {
     utl::error FLW 961 "no leaf buffer of the register tree found"
-}
-
-proc nearest_leaf {to_x to_y} {
-    set nearest ""
-    set distance 1e12
-    foreach leaf $::leaves {
-        lassign $leaf x y leaf_inst
-        set d [expr {abs($x - $to_x) + abs($y - $to_y)}]
-        if {$d < $distance} {
-            set distance $d
-            set nearest $leaf_inst
-        }
-    }
-    return $nearest
 }
 
 set hung 0
@@ -85,7 +71,17 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm clk]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} continue
     lassign [$clock_pin getAvgXY] -> pin_x pin_y
-    set nearest [nearest_leaf $pin_x $pin_y]
+
+    set nearest ""
+    set distance 1e12
+    foreach leaf $leaves {
+        lassign $leaf x y leaf_inst
+        set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest $leaf_inst
+        }
+    }
     set feed "NULL"
     foreach iterm [$nearest getITerms] {
         if {[$iterm isInputSignal]} {
@@ -120,98 +116,6 @@ foreach inst [$block getInsts] {
     incr hung
 }
 utl::info FLW 962 "$hung SRAM clock pins hung on the register tree"
-
-# ---------------------------------------------------------------------------
-# Spare flops
-# ---------------------------------------------------------------------------
-# Each spare flop leaves its ties, takes the clock of the nearest ungated
-# leaf and joins a scan chain. Off the clock until now, the spares did not
-# steer the tree builder.
-set spare_flops {}
-foreach inst [$block getInsts] {
-    if {[string match $::env(SPARE_PREFIX)* [$inst getName]] && [[$inst getMaster] isSequential]} {
-        lappend spare_flops $inst
-    }
-}
-set spare_clocked 0
-foreach inst $spare_flops {
-    set clock_pin [$inst findITerm CLK]
-    set tie [$clock_pin getNet]
-    if {$tie eq "NULL" || [$tie getSigType] eq "CLOCK"} continue
-    lassign [$inst getLocation] flop_x flop_y
-    set nearest [nearest_leaf $flop_x $flop_y]
-    $tie setDoNotTouch 0
-    foreach iterm [$nearest getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $clock_pin connect [$iterm getNet]
-        }
-    }
-    $tie setDoNotTouch 1
-    incr spare_clocked
-}
-utl::info FLW 1107 "$spare_clocked spare flops clocked from their nearest leaf"
-
-# Chains from their scan inputs, through the buffers that placement repair
-# put on them
-proc chain_members {net} {
-    set members {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-                lappend members $inst
-                lappend pending [[$inst findITerm QN] getNet]
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $members
-}
-
-set chains {}
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    dict set chains $chain [chain_members [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-}
-
-# A spare flop joins a shortest chain, so that lengths still differ by one
-# at most, just ahead of that chain's flop nearest to it.
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_flops] {
-    set shortest [tcl::mathfunc::min {*}[lmap members [dict values $chains] {llength $members}]]
-    lassign [$inst getLocation] flop_x flop_y
-    set successor ""
-    set distance 1e12
-    dict for {chain members} $chains {
-        if {[llength $members] != $shortest} continue
-        foreach member $members {
-            lassign [$member getLocation] x y
-            set d [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-            if {$d < $distance} {
-                set distance $d
-                set successor $member
-                set successor_chain $chain
-            }
-        }
-    }
-    dict lappend chains $successor_chain $inst
-    set scan_in [$successor findITerm SI]
-    set chain_net [$scan_in getNet]
-    set tie [[$inst findITerm SI] getNet]
-    $tie setDoNotTouch 0
-    [$inst findITerm SI] connect $chain_net
-    $tie setDoNotTouch 1
-    set link [odb::dbNet_create $block "[$inst getName]_scan_out"]
-    [$inst findITerm QN] connect $link
-    $scan_in connect $link
-}
-utl::info FLW 1108 "[llength $spare_flops] spare flops stitched; chain lengths [lmap members [dict values $chains] {llength $members}]"
 
 # ---------------------------------------------------------------------------
 # Constraints

@@ -23,10 +23,6 @@ set hold_pins {}
 if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
     source $::env(HOLD_LIST)
 }
-set skew_pins {}
-if {[info exists ::env(SKEW_LIST)] && $::env(SKEW_LIST) ne ""} {
-    source $::env(SKEW_LIST)
-}
 set port_trim {}
 set port_hoist {}
 if {[info exists ::env(PORT_TRIM)] && $::env(PORT_TRIM) ne ""} {
@@ -57,10 +53,10 @@ report_worst_slack -max
 report_worst_slack -min
 utl::info FLW 981 "before the eco: $setup_ends setup, $hold_ends hold, $slew_pins slew and $cap_pins capacitance misses"
 
-utl::info FLW 985 "clock plan: [dict size $clock_plan] branches to change, [llength $hold_pins] listed hold misses, [llength $skew_pins] registers to capture later"
+utl::info FLW 985 "clock plan: [dict size $clock_plan] branches to change, [llength $hold_pins] listed hold misses"
 utl::info FLW 1011 "port trim: [dict size $port_trim] clock drivers to resize, [dict size $port_hoist] to hand their port registers up"
 
-if {$setup_ends + $hold_ends + $slew_pins + $cap_pins + [dict size $clock_plan] + [llength $hold_pins] + [llength $skew_pins]
+if {$setup_ends + $hold_ends + $slew_pins + $cap_pins + [dict size $clock_plan] + [llength $hold_pins]
         + [dict size $port_trim] + [dict size $port_hoist] == 0} {
     utl::info FLW 982 "nothing to repair, the layout stays as it is"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -138,71 +134,6 @@ dict for {name change} $clock_plan {
 }
 utl::info FLW 987 "clock plan applied: $added delay buffers added, $removed removed"
 
-# Registers of the skew list capture one delay buffer later.
-foreach pin $skew_pins {
-    set sta_pin [sta::find_pin $pin]
-    if {$sta_pin eq "NULL" || $sta_pin eq ""} {
-        utl::error FLW 1121 "the skew list names $pin, which the layout lacks"
-    }
-    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $sta_pin \
-        -buffer_name clock_delay -net_name clock_delay_net
-    incr added
-}
-utl::info FLW 1122 "skew list applied: [llength $skew_pins] registers capture one delay buffer later"
-
-# New delay buffers are legalized at once, with every other cell held. One
-# that lands more than CLOCK_DELAY_REACH um from the pin it feeds is taken out
-# again: in a crowded spot, such as a repeater gap between two station
-# fences, the legalizer put them 15 to 24 um away, and their wire there and
-# back made one buffer cost two or three delay steps (a branch planned one
-# step later came 36 ps later). The branch then stays where it was. The
-# buffers that stay are held in place through the round's last legalization.
-set kept_delays {}
-if {$added} {
-    set held {}
-    set fresh {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend held $inst
-            }
-        } elseif {[string match clock_delay* [$inst getName]]} {
-            lappend fresh $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set dropped 0
-    foreach inst $fresh {
-        set load ""
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set load [$iterm getInst]
-            }
-        }
-        if {$load eq ""} {
-            lappend kept_delays $inst
-            continue
-        }
-        set box [$inst getBBox]
-        set load_box [$load getBBox]
-        set distance [expr {(abs(([$box xMin] + [$box xMax]) - ([$load_box xMin] + [$load_box xMax]))
-                             + abs(([$box yMin] + [$box yMax]) - ([$load_box yMin] + [$load_box yMax]))) / 2.0 / $dbu}]
-        if {$distance > $::env(CLOCK_DELAY_REACH)} {
-            utl::info FLW 1123 [format "delay buffer ahead of %s lands %.1f um away and is taken out" [$load getName] $distance]
-            remove_delay $inst
-            incr dropped
-        } else {
-            lappend kept_delays $inst
-        }
-    }
-    utl::info FLW 1124 "[llength $kept_delays] new delay buffers kept, $dropped taken out again beyond $::env(CLOCK_DELAY_REACH) um"
-}
-
 # Port trim: clock drivers of port registers resized.
 # A second pass may take a driver back to the size it had.
 set resized 0
@@ -268,12 +199,6 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-foreach inst $kept_delays {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }

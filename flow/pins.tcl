@@ -3,43 +3,77 @@
 # ===========================================================================
 
 set block [ord::get_db_block]
+set die   [$block getDieArea]
+set dbu   [$block getDbUnitsPerMicron]
+set die_width  [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+
+# Ports of one group, valid and credit bits ahead of the bus, bus bits by index.
+proc port_group {pattern} {
+    set singles {}
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {![string match $pattern $name]} continue
+        if {[regexp {\[(\d+)\]$} $name -> index]} {
+            lappend bits [list $index $name]
+        } else {
+            lappend singles $name
+        }
+    }
+    set ordered [lsort $singles]
+    foreach bit [lsort -integer -index 0 $bits] {
+        lappend ordered [lindex $bit 1]
+    }
+    return $ordered
+}
+
+# Each group gets a stretch of its edge in proportion to its pin count, listed
+# north to south.
+proc place_edge_groups {edge patterns edge_length corner} {
+    set groups {}
+    set total 0
+    foreach pattern $patterns {
+        set names [port_group $pattern]
+        if {![llength $names]} {
+            utl::error FLW 901 "no port matches $pattern"
+        }
+        lappend groups $names
+        incr total [llength $names]
+    }
+    set usable [expr {$edge_length - 2 * $corner}]
+    set top [expr {$edge_length - $corner}]
+    foreach names $groups {
+        set span [expr {$usable * [llength $names] / $total}]
+        set bottom [expr {$top - $span}]
+        set_io_pin_constraint -pin_names $names -group -order \
+            -region [format "%s:%.3f-%.3f" $edge $bottom $top]
+        set top $bottom
+    }
+}
 
 # ---------------------------------------------------------------------------
-# Locked places
+# West edge: L2 slice and crossbar input
 # ---------------------------------------------------------------------------
-# The pin placement is locked since release 1.1, and its table is
-# flow/pin_places.txt: the west and east groups in order (valid and credit
-# bits ahead of each bus, bus bits by index) on M4, the clock on M7 in the
-# middle of the north edge, and scan and reset beside it on M5. Every pin
-# is put at its place in the table. Release 1.1 let the pin placer choose
-# within each group's stretch of the edge, but its choice follows the cell
-# placement, and with the spare cells of release 1.4 it moved 578 pins of
-# the west and east edges by up to 0.288 um. A port missing from the table,
-# or a table row without a port, stops the flow.
-set shape_sizes {M4 {0.084 0.024} M5 {0.024 0.084} M7 {0.032 0.070}}
-set table [open $::env(PROJECT_DIR)/flow/pin_places.txt]
-set placed {}
-while {[gets $table line] >= 0} {
-    if {[regexp {^\s*(#|$)} $line]} continue
-    if {[llength $line] != 6} {
-        utl::error FLW 1131 "pin_places.txt: cannot read the line: $line"
-    }
-    lassign $line name direction edge layer x y
-    if {[$block findBTerm $name] eq "NULL"} {
-        utl::error FLW 1132 "pin_places.txt names $name, which is no port of the block"
-    }
-    if {![dict exists $shape_sizes $layer]} {
-        utl::error FLW 1133 "pin_places.txt puts $name on $layer, which has no pin shape size here"
-    }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $shape_sizes $layer] \
-        -force_to_die_boundary
-    dict set placed $name 1
-}
-close $table
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {![dict exists $placed [$bterm getName]]} {
-        utl::error FLW 1134 "port [$bterm getName] has no place in pin_places.txt"
-    }
-}
-utl::info FLW 1135 "[dict size $placed] pins placed at their locked places"
+set corner_keepout 1.0
+place_edge_groups left {xbar_in* l2_rdata* l2_req* l2_wdata*} $die_height $corner_keepout
+
+# ---------------------------------------------------------------------------
+# East edge: DRAM controller and crossbar output
+# ---------------------------------------------------------------------------
+place_edge_groups right {xbar_out* dram_cmd* dram_rdata* dram_wdata*} $die_height $corner_keepout
+
+# ---------------------------------------------------------------------------
+# North edge: clock in the middle, reset and scan beside it
+# ---------------------------------------------------------------------------
+set middle [expr {$die_width / 2}]
+place_pin -pin_name clk -layer M7 -location [list $middle $die_height] -force_to_die_boundary
+
+set west_test [concat [port_group scan_in*] [list scan_en]]
+set east_test [concat [list rst_n] [port_group scan_out*]]
+set_io_pin_constraint -pin_names $west_test -group -order \
+    -region [format "top:%.3f-%.3f" [expr {$middle - 8}] [expr {$middle - 1}]]
+set_io_pin_constraint -pin_names $east_test -group -order \
+    -region [format "top:%.3f-%.3f" [expr {$middle + 1}] [expr {$middle + 8}]]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $corner_keepout

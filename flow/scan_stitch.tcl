@@ -5,7 +5,6 @@
 # here. The scan flops are then walked west to east in columns, up one column
 # and down the next, and the walk is cut into chains whose lengths differ by at
 # most one flop. SDFH has only QN, so each chain inverts at every stage.
-# Spare flops join the chains once the clock tree is built.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -19,7 +18,6 @@ set column_width [expr {int(6.0 * $dbu)}]
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -20,11 +20,6 @@ SLVT_SHARE_MAX := 25
 
 SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
 
-# $(call config_value,NAME) is the value of NAME in flow/config.mk, its
-# continued lines joined.
-config_value = $(strip $(shell awk -v name=$(1) '$$1 == "export" && $$2 == name { on = 1; sub(/^[^=]*=[ \t]*/, "") } \
-	on { more = sub(/\\$$/, ""); print; if (!more) exit }' flow/config.mk))
-
 CHECK_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)
 
@@ -50,11 +45,11 @@ CHAIN_ARGS    = $(CHECK_WORK)/chains.args
 
 .PHONY: bus-plan bus-plan-fault slvt-share slvt-share-fault utilization utilization-fault \
         latency latency-fault scan-shift scan-shift-fault four-state four-state-fault \
-        spare-reach spare-reach-fault spare-reach-placed project-checks project-checks-fault
+        project-checks project-checks-fault
 
-project-checks: bus-plan slvt-share utilization latency scan-shift four-state spare-reach
+project-checks: bus-plan slvt-share utilization latency scan-shift four-state
 project-checks-fault: bus-plan-fault slvt-share-fault utilization-fault latency-fault \
-                      scan-shift-fault four-state-fault spare-reach-fault
+                      scan-shift-fault four-state-fault
 
 # ---------------------------------------------------------------------------
 # Netlist and scan chains of the layout
@@ -130,38 +125,6 @@ utilization-fault: $(CHECK_DEF) scripts/utilization.tcl flow/config.mk
 	fi
 	@grep '^FAIL utilization' $(CHECK_FAULTS)/utilization.log
 	@echo "utilization caught the smaller core"
-
-# ---------------------------------------------------------------------------
-# Spare cells
-# ---------------------------------------------------------------------------
-SPARE_CLUSTER_COUNT = $(shell grep -c '^ *{ *[0-9.]\+ \+[0-9.]\+ \+{.*} *} *$$' flow/spare_clusters.tcl)
-SPARE_ARGS = --prefix '$(call config_value,SPARE_PREFIX)' --mix '$(call config_value,SPARE_CELLS)' \
-             --tie-high '$(call config_value,SPARE_TIE_HIGH)' --tie-low '$(call config_value,SPARE_TIE_LOW)' \
-             --reach '$(call config_value,SPARE_REACH)' --station-reach '$(call config_value,SPARE_STATION_REACH)' \
-             --clusters '$(SPARE_CLUSTER_COUNT)' $(SPARE_STAGE) --lef $(CHECK_LEF_FILES)
-
-spare-reach: $(CHECK_DEF) scripts/spare_reach.py flow/config.mk flow/spare_clusters.tcl
-	@mkdir -p $(CHECK_WORK)
-	@python3 scripts/spare_reach.py $(CHECK_DEF) $(SPARE_ARGS) \
-	  > $(CHECK_WORK)/spare_reach.log 2>&1; $(call verdict_lines,$(CHECK_WORK)/spare_reach.log)
-
-# A copy without the cells of one cluster must fail on the reach.
-spare-reach-fault: $(CHECK_DEF) scripts/spare_reach.py flow/config.mk flow/spare_clusters.tcl
-	@mkdir -p $(CHECK_FAULTS)
-	awk -f tests/cases/spare_reach_drop_cluster.awk $(CHECK_DEF) > $(CHECK_FAULTS)/dropped_cluster.def
-	@if cmp -s $(CHECK_DEF) $(CHECK_FAULTS)/dropped_cluster.def; then echo "the cluster to drop was not found in $(CHECK_DEF)"; exit 1; fi
-	@if python3 scripts/spare_reach.py $(CHECK_FAULTS)/dropped_cluster.def $(SPARE_ARGS) \
-	    > $(CHECK_FAULTS)/spare_reach.log 2>&1; then \
-	  echo "spare_reach passed a layout without a cluster"; exit 1; \
-	fi
-	@grep '^FAIL clusters\|^FAIL reach' $(CHECK_FAULTS)/spare_reach.log
-	@grep -q '^FAIL reach: worst .* cells beyond$$' $(CHECK_FAULTS)/spare_reach.log
-	@echo "spare_reach caught the missing cluster"
-
-# The placed layout, before the clock tree and routing, with its fault case.
-# Spare flops take their clock after the tree is built.
-spare-reach-placed: $(PLACED_DEF)
-	@$(MAKE) --no-print-directory spare-reach spare-reach-fault CHECK_DEF=$(PLACED_DEF) SPARE_STAGE=--before-tree
 
 # ---------------------------------------------------------------------------
 # Netlist simulation
