@@ -74,6 +74,6 @@ equivalence-synth: $(SYNTH_NETLIST)
 
 equivalence-place: $(PLACED_DEF)
 	@mkdir -p $(EQUIV_DIR)
-	SPARE_PREFIX=$(call config_value,SPARE_PREFIX) STAGE_ODB=$(LAYOUT_RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/cmc_placed.v \
+	STAGE_ODB=$(LAYOUT_RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/cmc_placed.v \
 	  $(PNR_RUN) tools/eqcheck_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	$(EQUIV_ENV) tools/eqcheck.sh $(EQUIV_DIR)/place $(EQUIV_DIR)/cmc_placed.v $(SYNTH_STAGES) scan
