@@ -682,56 +682,7 @@ A top tool that ignores the early clock-to-output group (the one with an
 ``sdf_cond``) reads hold from the late clock-to-output, which was about
 24 ps optimistic at SS when measured on the layout of run 8.
 
-12. Spare cells
-===============
-
-Release 1.4, which is in progress and not yet signed off, adds clusters
-of spare cells, so that a fault found after tape-out can be fixed in the
-metal and via layers alone. Release 1.3, the hand-off, has none.
-The Berehynia-CMC specification, section 13, derives their mix, spread and
-cost. Each cluster holds the cells of the following table on three rows,
-with its own tie-high and tie-low cell. Every instance and net of a cluster
-is named ``spare_NN_...``, where NN is the cluster's number, counted from
-west to east.
-
-=====  =========================  =======================================
-Count  Cell                       Instance names
-=====  =========================  =======================================
-1      ``SDFHx1_ASAP7_75t_L``     ``spare_NN_flop_0``
-2      ``AND2x2_ASAP7_75t_R``     ``spare_NN_and2_0``, ``spare_NN_and2_1``
-1      ``NAND2x1_ASAP7_75t_R``    ``spare_NN_nand2_0``
-1      ``OA21x2_ASAP7_75t_R``     ``spare_NN_oa21_0``
-1      ``AO21x1_ASAP7_75t_R``     ``spare_NN_ao21_0``
-1      ``AO22x1_ASAP7_75t_R``     ``spare_NN_ao22_0``
-1      ``OR2x2_ASAP7_75t_R``      ``spare_NN_or2_0``
-1      ``NOR2x1_ASAP7_75t_R``     ``spare_NN_nor2_0``
-2      ``INVx1_ASAP7_75t_R``      ``spare_NN_inv_0``, ``spare_NN_inv_1``
-1      ``BUFx2_ASAP7_75t_R``      ``spare_NN_buf2_0``
-1      ``BUFx4f_ASAP7_75t_R``     ``spare_NN_buf4_0``
-1      ``TIEHIx1_ASAP7_75t_L``    ``spare_NN_tiehi``, driving ``spare_NN_high``
-1      ``TIELOx1_ASAP7_75t_L``    ``spare_NN_tielo``, driving ``spare_NN_low``
-=====  =========================  =======================================
-
-Every gate input is on ``spare_NN_high`` or ``spare_NN_low`` and every gate
-output is open. The spare flop is clocked from the nearest ungated leaf of
-the clock tree, takes ``scan_en`` at SE, sits on a scan chain, and has its
-D input on ``spare_NN_low``, so it holds 0 in functional mode. There are 42
-clusters. Every standard cell outside the station columns lies within
-30 um of a cluster's middle, and every cell of the station columns, the
-bus stations' data registers, within 75 um.
-
-A metal-only change uses a spare gate by lifting the inputs it needs from
-the tie nets and wiring them, and its output, to the nets of the fix. A
-spare flop is used by moving its D input from ``spare_NN_low`` to the new
-next-state net and wiring QN, which stays on its scan chain, to its loads;
-it is already clocked and scan-tested. A rewired net that runs to another
-cluster takes a spare buffer. A metal-only change cannot add a cell, a tie
-cell or a buffer, cannot move or resize a cell and cannot change a
-threshold, so a fix needs a cluster within reach that still holds the
-cells it needs. ``make spare-reach`` counts the spares that a change has
-used.
-
-13. Open items
+12. Open items
 ==============
 
 The following items are open and concern the top.

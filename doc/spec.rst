@@ -695,17 +695,6 @@ builds the leaves beneath the taps and the gates, each leaf driving at most
 32 registers, and delay buffers ahead of the early branches balance them on
 the extracted layout.
 
-A register normally takes the tap of its eighth. The L2 port's entry,
-issue select, issue pointer and ``unissued`` registers (653) all take the
-tap of their median register instead, since the block's longest setup path
-runs from the entries to the dispatch and back to ``unissued``, and the
-entries straddle the border of the first two eighths. The balance plan
-leaves the eight trunk taps as they stand and plans the other branches
-around them: a delay buffer at a tap stands on the trunk, whose wire is
-then routed again, and one such buffer once cost two steps. A new delay
-buffer that legalization puts more than 5 um from the pin it feeds is
-taken out again, since its wire there and back costs more than its step.
-
 The root, trunk, gate root and slice nets are routed on M6 and M7 under a
 rule of 160 nm width and 72 nm spacing. These layers allow only the widths
 of their width table (32, 160, 288 nm and up), and metal wider than 32 nm
@@ -735,15 +724,7 @@ behind the same gates, with its parent resized where no other port
 register lies below the parent. The branches do not track across corners
 alike (a gated branch with a long trunk comes later at FF, a tap branch
 with more cells later at SS), so a branch plan balanced at SS alone left
-port registers up to 13.6 ps from the mean at FF. The resizes also move
-internal registers behind the same drivers, and the plan does not weigh
-their setup: where the trim round's layout reads more than 5 ps less setup
-than the balance round's, the flow goes on from the balance round's layout.
-
-The last round, the touch-up, buffers the hold misses that sign-off's
-timer finds at FF, and lets the registers that end setup paths under
-16 ps at SS capture one delay buffer later, where none of them launches a
-path under 25 ps to a register that is not moved with it (useful skew).
+port registers up to 13.6 ps from the mean at FF.
 
 11. Modes and scan
 ==================
@@ -874,147 +855,3 @@ in the unit table.
 last, and full-tile writes fall below one sector a cycle, which the
 specification requires. The synthesized cell counts at each value are kept
 in the run table.
-
-13. Spare cells
-===============
-
-The layout carries clusters of unused cells, so that a fault found after
-tape-out can be fixed by a change of the metal and via layers alone. They
-are a layout feature and are not in the RTL. Every other cell serves the
-function. The spare cells cost area and leakage, and the spare flops add
-clock and scan load, as given below.
-
-13.1 Mix
---------
-
-The mix of a cluster follows from the fixes that are likeliest, which are
-given in the following table with the cells that each needs. The encode
-disable change of release 1.3 is the first sample. Its functional change
-is, for each disable bit, a register with a write enable and a synchronous
-clear, a decode of the write and its index, and a gate on one format
-choice of the packer.
-
-==========================================  ==========================================
-Fix                                         Cells
-==========================================  ==========================================
-Encode disable bit                          flop, AO22 (hold), AND2 (clear), AND2 or
-                                            NAND2 (decode), INV and AND2 (gate)
-Inverted or missing term of a condition     INV, NAND2 or NOR2, AND2 or OR2
-Missed enable                               AND2, or AO22 with INV for a hold
-One-bit register with a synchronous clear   flop, AND2 or NOR2
-Changed select of a 2-to-1 choice           INV, AO22 or OA21
-Rewired net that reaches another cluster    BUFx2, or BUFx4f for a longer run
-==========================================  ==========================================
-
-ASAP7 has no 2-to-1 multiplexer cell, so AO22 and OA21 take that role. One
-cluster holds the cells in the following table. The flop is the block's own
-register, the LVT scan flop, so that a spare register matches its
-neighbours. The gates and buffers are RVT, the lowest leakage of the three
-thresholds in use, since a metal change cannot change a threshold. The
-ties are the LVT cells that the flow uses elsewhere.
-
-=====  =========================  ==========
-Count  Cell                       Area (um2)
-=====  =========================  ==========
-1      ``SDFHx1_ASAP7_75t_L``     0.365
-2      ``AND2x2_ASAP7_75t_R``     0.175
-1      ``NAND2x1_ASAP7_75t_R``    0.087
-1      ``OA21x2_ASAP7_75t_R``     0.102
-1      ``AO21x1_ASAP7_75t_R``     0.087
-1      ``AO22x1_ASAP7_75t_R``     0.131
-1      ``OR2x2_ASAP7_75t_R``      0.087
-1      ``NOR2x1_ASAP7_75t_R``     0.087
-2      ``INVx1_ASAP7_75t_R``      0.087
-1      ``BUFx2_ASAP7_75t_R``      0.073
-1      ``BUFx4f_ASAP7_75t_R``     0.117
-1      ``TIEHIx1_ASAP7_75t_L``    0.044
-1      ``TIELOx1_ASAP7_75t_L``    0.044
-15     cluster                    1.487
-=====  =========================  ==========
-
-13.2 Spread
------------
-
-Every standard cell outside the station columns lies within 30 um
-(Manhattan distance) of the middle of a full cluster, so that a rewired net
-of a fix stays short. A station column is the width of a station fence
-over the core's height. The west and east columns reach to the core's
-edge, where the port buffers stand, and the three middle fences form one
-column with the two 4 um gaps between them. Those gaps are the only places
-between 138 um and 246 um for the repeaters of the nets that cross the
-stations, the block's longest setup path among them, and a cluster in a
-gap took the place of two of its repeaters. Cells in the station columns
-hold the stations' data registers, without control, where a fix is least
-likely. They lie within 75 um of a cluster, since the middle column is
-108 um wide and its ends hold bank macros.
-
-Clusters stand in no station column, within 2 um of no macro, over no pin
-face or pin channel, and not within 3 um of the corridor line that the
-clock trunk follows, so that a later metal change does not route beside
-the trunk. The packer and CONFIG, where a fix is likeliest, get clusters of
-their own at their control registers, as given in the following table,
-with x and y from the core's south-west corner.
-
-===============================  =============  ==============================
-Unit                             Middle (um)    Registers
-===============================  =============  ==============================
-Packer, encode choice            336.0, 38.9    decide, format and encode
-Packer, record control           345.0, 43.7    record and command state
-CONFIG decode                    281.0, 20.0    enables and locks
-CONFIG clear values              286.0, 13.0    clear value registers
-===============================  =============  ==============================
-
-The L2 port's issue logic and the merge control are as likely to need a
-fix, but they hold the block's longest setup path, from the issue select
-registers to the dispatch and back to ``unissued``. Clusters of their own
-in their midst left that path up to 50 ps short after global routing in
-trial placements, so each relies on a reach cluster 25 um away.
-
-Further clusters are added one at a time at the allowed site that brings
-the most of the rows within reach, until every point of the rows is within
-29 um, or 74 um in a station column, which leaves 1 um for the spread of
-cells and clusters about their points. Clusters that later ones made
-redundant are then dropped. This gives 42 clusters of 630 cells, which take
-62.5 um2, 0.12% of the core. ``scripts/spare_plan.py`` chooses the sites
-from the placed floorplan and writes ``flow/spare_clusters.tcl``.
-
-13.3 Connection
----------------
-
-Each cluster has its own tie-high and tie-low cell, and every gate input
-is tied through one of them, so that a metal change can lift one input and
-leave the others tied. AND and NAND inputs are tied high and OR, NOR,
-inverter and buffer inputs low. AO21 and AO22 have one input of each AND
-term high and the other low, and OA21 has A2 and B high. A single input
-lifted from its tie then reaches the output, except A1 of AO21 and OA21 and
-A1 and B1 of AO22. Gate outputs are left open.
-
-The spare flops are clocked and on the scan chains. Until the clock tree
-is built their clock and scan inputs are tied low, so that they do not
-steer the tree builder or the scan order. Once it is built, each takes the
-clock of the nearest ungated leaf buffer and joins a shortest chain, ahead
-of that chain's flop nearest to it. Its data input stays tied low, so it
-holds 0 in functional mode. A clock left tied would cost nothing now, but
-sign-off's timing check counts an unclocked register pin as unconstrained,
-and a later fix would need a wire to a leaf and a chain link in metal as
-well. The 42 flops add 42 loads of about 21,700 to the leaves, and five or
-six flops to each chain.
-
-13.4 Placement and checks
--------------------------
-
-The clusters are placed and fixed before global placement, after the
-station fences, so that the placer, the tap cells and the power grid see
-them. A cluster packs its 15 cells on three whole rows, each with both
-rails, from the west end of its site and clear of the taps. Every spare
-instance and net name starts with ``spare_``, and the gates and ties are
-kept from repair. Their leakage is in the power figure of sign-off.
-
-``make spare-reach`` measures the reach, the mix of each cluster and the
-ties of every spare input on a layout, and counts the spares that a metal
-change has used. It runs on the placed layout, where the spare flops do not
-yet have their clock, and on the final base and ECO layouts. The spare cells are in the layout's netlist and not in the
-RTL. The project's equivalence check of the placed netlist leaves them out,
-after checking that no spare output reaches a cell outside the spares.
-Sign-off compares the final netlist with them in it. The four-state
-simulation runs on the RTL and does not see them.
