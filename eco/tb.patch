@@ -197,7 +197,7 @@
      // data commands of one kind logged from mark on that touch a tile
      function int commands_to(int mark, bit [39:0] tile, bit [1:0] op);
        int count = 0;
-@@ -1173,7 +1217,7 @@
+@@ -1191,7 +1235,7 @@
            rows = 8'(rand_range(1, 254));
            bytes = '1;
          end
@@ -208,18 +208,28 @@
          if (is_write) begin
 --- a/tb/cmc_tb.sv
 +++ b/tb/cmc_tb.sv
-@@ -140,20 +140,14 @@
-   // Run: workload
-   // ==========================================================================
+@@ -144,7 +144,7 @@
+   // in the ECO bench. The released RTL returns D4 and mixed tile reads below
+   // one sector a cycle, and a failing workload run would stop the gate-level
+   // and mutant runs of the bench.
+-  localparam bit FORMAT_ROUNDS_FAIL = 0;
++  localparam bit FORMAT_ROUNDS_FAIL = 1;
+ 
+   function automatic string count_of(int count, string noun);
+     return count == 1 ? $sformatf("1 %s", noun) : $sformatf("%0d %ss", count, noun);
+@@ -196,20 +196,15 @@
+     format_round("mixed tile reads", mixed, 200, least);
+   endtask
  
 -  task automatic run_workload();
-+  // Full-tile writes, tile reads and single-sector reads, each measured at
-+  // l2_wdata or l2_rdata, with encode_disable left at its reset value (value
-+  // below 0) or written first.
-+  task automatic workload_round(int trip, int value, output real write_rate, output real tile_rate, output real sector_rate);
++  // Full-tile writes, tile reads, single-sector reads and the format rounds,
++  // each measured at l2_wdata or l2_rdata, with encode_disable left at its
++  // reset value (value below 0) or written first.
++  task automatic workload_round(int trip, int value, output real write_rate, output real tile_rate, output real sector_rate,
++                                output real format_rate);
      bit [39:0] written [$];
 -    int first, trip, held;
--    real write_rate, tile_rate, sector_rate, read_rate;
+-    real write_rate, tile_rate, sector_rate, format_rate, read_rate;
 -    if (!$value$plusargs("round_trip=%d", trip)) trip = 128;
 -    start_run(40000, 16);
 -    model.dram_settings(16, 16, 100, 100, 100, 1);
@@ -236,7 +246,7 @@
  
      // full tiles of every format into 8 cached lines
      first = model.wdata_cycles.size();
-@@ -163,16 +157,16 @@
+@@ -219,16 +214,16 @@
        void'(model.push_write_tile(tile, 8'hFF, model.make_tile(i % 4, model.cfg_clear[32 * (i / 4 % 2) +: 32])));
        written.push_back(tile);
      end
@@ -256,7 +266,7 @@
  
      // single-sector reads of uncompressed tiles in 8 more lines
      first = model.rdata_cycles.size();
-@@ -181,20 +175,85 @@
+@@ -237,23 +232,91 @@
        int line = 8 + model.rand_below(8);
        void'(model.push_read(model.tile_at(line, 9 * line, line % 2, model.rand_below(16)), 8'(1 << model.rand_below(8))));
      end
@@ -266,12 +276,12 @@
 +    $display("%s: dram_rdata held by dram_rdata_ready in %0d cycles of the sector reads", label, model.rdata_held_cycles - held);
      sector_rate = model.rate(0, first + 192, first + 768 - 64);
  
--    flush_and_check("workload");
--    read_rate = tile_rate < sector_rate ? tile_rate : sector_rate;
--    $display("workload: full tiles %0.3f sectors a cycle, tile reads %0.3f, single-sector reads %0.3f, at most %0d tile reads open",
--             write_rate, tile_rate, sector_rate, model.most_tile_reads);
--    $display("FIGURE write_sectors_per_cycle %0.3f", write_rate);
--    $display("FIGURE read_sectors_per_cycle %0.3f", read_rate);
+-    format_rounds(written, format_rate);
++    // The format rounds need D2 and D4 tiles, so they run only with both
++    // delta formats enabled.
++    format_rate = 1.0e9;
++    if (value <= 0) format_rounds(written, format_rate);
++
 +    flush_and_check(label);
 +    $display("%s: full tiles %0.3f sectors a cycle, tile reads %0.3f, single-sector reads %0.3f, at most %0d tile reads open",
 +             label, write_rate, tile_rate, sector_rate, model.most_tile_reads);
@@ -295,7 +305,14 @@
 +      written.push_back(tile);
 +    end
 +    wait_quiet($sformatf("%s writes", label));
-+
+ 
+-    flush_and_check("workload");
+-    read_rate = tile_rate < sector_rate ? tile_rate : sector_rate;
+-    if (format_rate < read_rate) read_rate = format_rate;
+-    $display("workload: full tiles %0.3f sectors a cycle, tile reads %0.3f, single-sector reads %0.3f, at most %0d tile reads open",
+-             write_rate, tile_rate, sector_rate, model.most_tile_reads);
+-    $display("FIGURE write_sectors_per_cycle %0.3f", write_rate);
+-    $display("FIGURE read_sectors_per_cycle %0.3f", read_rate);
 +    first = model.rdata_cycles.size();
 +    for (int i = 0; i < 64; i++) void'(model.push_read(written[(i * 37) % 64], 8'hFF));
 +    wait_quiet($sformatf("%s tile reads", label));
@@ -310,7 +327,7 @@
 +  task automatic run_workload();
 +    string values;
 +    int trip;
-+    real write_rate, read_rate, tile_rate, sector_rate;
++    real write_rate, read_rate, tile_rate, sector_rate, format_rate;
 +    real write_least = 1.0e9;
 +    real read_least = 1.0e9;
 +    if (!$value$plusargs("round_trip=%d", trip)) trip = 128;
@@ -339,8 +356,9 @@
 +        value = int'(values[round]) - int'("0");
 +        if (value < 0 || value > 3) model.fail($sformatf("encode_disable value %s is not a digit from 0 to 3", values));
 +      end
-+      workload_round(trip, value, write_rate, tile_rate, sector_rate);
++      workload_round(trip, value, write_rate, tile_rate, sector_rate, format_rate);
 +      read_rate = tile_rate < sector_rate ? tile_rate : sector_rate;
++      if (format_rate < read_rate) read_rate = format_rate;
 +      if (write_rate < write_least) write_least = write_rate;
 +      if (read_rate < read_least) read_least = read_rate;
 +    end
@@ -353,7 +371,7 @@
    endtask
  
    // ==========================================================================
-@@ -567,6 +626,55 @@
+@@ -626,6 +689,55 @@
      for (int i = 0; i < 6; i++) void'(model.push_read(early[i], 8'hFF));
      for (int i = 0; i < 6; i++) void'(model.push_read(model.tile_at(52, 100 + i, i % 2, 2 * i + 1), 8'hFF));
      flush_and_check("metadata base back");
@@ -409,7 +427,7 @@
    endtask
  
    // ==========================================================================
-@@ -844,6 +952,173 @@
+@@ -903,6 +1015,173 @@
    endtask
  
    // ==========================================================================
@@ -583,7 +601,7 @@
    // Run: random traffic
    // ==========================================================================
  
-@@ -903,6 +1178,7 @@
+@@ -962,6 +1241,7 @@
            "review":       run_review();
            "merge":        run_merge();
            "random":       run_random();

@@ -140,10 +140,66 @@ module cmc_tb;
   // Run: workload
   // ==========================================================================
 
+  // Shortfalls in the format rounds fail the run only where this is set, as
+  // in the ECO bench. The released RTL returns D4 and mixed tile reads below
+  // one sector a cycle, and a failing workload run would stop the gate-level
+  // and mutant runs of the bench.
+  localparam bit FORMAT_ROUNDS_FAIL = 0;
+
+  function automatic string count_of(int count, string noun);
+    return count == 1 ? $sformatf("1 %s", noun) : $sformatf("%0d %ss", count, noun);
+  endfunction
+
+  // Full-tile READs of the tiles in turn, measured without their first and
+  // last 128 beats.
+  task automatic format_round(string label, bit [39:0] tiles [$], int reads, inout real least);
+    int first, last, gaps, longest, first_gap;
+    real tile_rate;
+    string result;
+    if (tiles.size() == 0) begin
+      model.fail($sformatf("bench: no tiles for the %s", label));
+      return;
+    end
+    first = model.rdata_cycles.size();
+    for (int i = 0; i < reads; i++) void'(model.push_read(tiles[i % tiles.size()], 8'hFF));
+    wait_quiet($sformatf("workload %s", label));
+
+    last = first + 8 * reads - 128;
+    tile_rate = model.rate(0, first + 128, last);
+    gaps = model.read_gaps(first + 128, last, longest, first_gap);
+    if (tile_rate < least) least = tile_rate;
+    result = $sformatf("%s %0.3f sectors a cycle, %s", label, tile_rate, count_of(gaps, "gap"));
+    if (gaps == 0 && tile_rate >= 1.0) begin
+      $display("workload: %s", result);
+    end else if (FORMAT_ROUNDS_FAIL) begin
+      model.fail($sformatf("workload: %s of up to %s, the first before the beat in cycle %0d; below 1.0", result,
+                           count_of(longest, "cycle"), first_gap));
+    end else begin
+      $display("workload: %s of up to %s; below 1.0", result, count_of(longest, "cycle"));
+    end
+  endtask
+
+  // D4 tiles back to back, D2 and D4 tiles in turn, and a random mix, all
+  // drawn from the tiles the workload has written
+  task automatic format_rounds(bit [39:0] written [$], output real least);
+    bit [39:0] d4_tiles [$];
+    bit [39:0] paired [$];
+    bit [39:0] mixed [$];
+    foreach (written[i]) begin
+      if (model.state_of(written[i]) == STATE_D4) d4_tiles.push_back(written[i]);
+      if (model.state_of(written[i]) inside {STATE_D2, STATE_D4}) paired.push_back(written[i]);
+    end
+    for (int i = 0; i < 200; i++) mixed.push_back(written[model.rand_below(written.size())]);
+    least = 1.0e9;
+    format_round("D4 tile reads", d4_tiles, 300, least);
+    format_round("D2 and D4 tile reads", paired, 200, least);
+    format_round("mixed tile reads", mixed, 200, least);
+  endtask
+
   task automatic run_workload();
     bit [39:0] written [$];
     int first, trip, held;
-    real write_rate, tile_rate, sector_rate, read_rate;
+    real write_rate, tile_rate, sector_rate, format_rate, read_rate;
     if (!$value$plusargs("round_trip=%d", trip)) trip = 128;
     start_run(40000, 16);
     model.dram_settings(16, 16, 100, 100, 100, 1);
@@ -185,8 +241,11 @@ module cmc_tb;
     $display("workload: dram_rdata held by dram_rdata_ready in %0d cycles of the sector reads", model.rdata_held_cycles - held);
     sector_rate = model.rate(0, first + 192, first + 768 - 64);
 
+    format_rounds(written, format_rate);
+
     flush_and_check("workload");
     read_rate = tile_rate < sector_rate ? tile_rate : sector_rate;
+    if (format_rate < read_rate) read_rate = format_rate;
     $display("workload: full tiles %0.3f sectors a cycle, tile reads %0.3f, single-sector reads %0.3f, at most %0d tile reads open",
              write_rate, tile_rate, sector_rate, model.most_tile_reads);
     $display("FIGURE write_sectors_per_cycle %0.3f", write_rate);

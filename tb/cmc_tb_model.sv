@@ -1098,6 +1098,24 @@ package cmc_tb_model;
       return span > 0 ? real'(last - first) / real'(span) : 0.0;
     endfunction
 
+    // Idle stretches between l2_rdata beats first to last, with the longest
+    // in cycles and the cycle of the beat that ends the first. A window past
+    // the last beat counts as one gap.
+    function int read_gaps(int first, int last, output int longest, output int first_cycle);
+      int gaps = 0;
+      longest = 0;
+      first_cycle = -1;
+      if (last >= rdata_cycles.size()) return 1;
+      for (int i = first + 1; i <= last; i++) begin
+        int idle = rdata_cycles[i] - rdata_cycles[i - 1] - 1;
+        if (idle == 0) continue;
+        gaps++;
+        if (idle > longest) longest = idle;
+        if (first_cycle < 0) first_cycle = rdata_cycles[i];
+      end
+      return gaps;
+    endfunction
+
     // ========================================================================
     // Random requests
     // ========================================================================
