@@ -403,9 +403,9 @@ FLUSH                                 waits as CONFIG, then writes back every
                                       last write-back command is accepted
 write data ahead of its request       waits in the write queue
 read credits withheld                 read data waits; when the read queue's
-                                      SRAM holds more than one unread beat,
-                                      ``dram_rdata_ready`` falls until it
-                                      has drained to one
+                                      SRAM holds unread beats,
+                                      ``dram_rdata_ready`` falls until the
+                                      read of the last one issues
 ====================================  ========================================
 
 8. Latency and throughput

@@ -322,13 +322,16 @@ READs open. One that holds read data back can see 130, which is the limit
 given in the interface specification.
 
 ``cmc_rq`` has the same structure as the write queue. When it is empty, a
-beat passes through its bypass register. While its macro holds more than
-one unread beat, ``dram_rdata_ready`` is low, so that its port can drain.
-Ready rises when one unread beat is left, because a beat let in then
-arrives two cycles later, behind the last beat of the macro. A ready that
-waited for an empty macro would leave the expander without a sector for up
-to two cycles after each drain, which tile reads of mixed formats meet
-often.
+beat passes through its bypass register. While its macro holds unread
+beats, ``dram_rdata_ready`` is low, so that its port can drain. Ready rises
+when the macro is empty, or in the cycle in which the read of its last
+unread beat issues, because a beat let in then arrives two cycles later,
+behind that beat. Ready does not rise earlier, at one unread beat, because
+that read waits for room in the output FIFO, which a D2 sector holds for up
+to four cycles, and beats let in meanwhile would be written to the macro
+and take its single port ahead of the read. A ready that waited for an
+empty macro would leave the expander without a sector for up to two cycles
+after each drain, which tile reads of mixed formats meet often.
 
 Unlike the write queue, ``cmc_rq`` writes a beat to its flop stage and not
 to the macro when the beat arrives in the cycle the last macro read lands.
@@ -336,6 +339,17 @@ While the expander takes a sector only every other cycle (D4 tiles), that
 read goes out a cycle late. A beat written to the macro then would hold off
 the macro reads until the burst ends, because writes take the single macro
 port first, and the expander would wait two to four cycles for a sector.
+
+The read queue described above is that of the ECO layout, whose RTL is
+the released RTL with the ECO's patch. The base layout keeps the released
+read queue, which raises ready at one unread macro beat whether or not its
+read can issue, and writes a beat that arrives as the last macro read lands
+to the macro. Its tile reads at metadata hits and a 128-cycle round trip
+return one sector a cycle for uncompressed tiles and for single-sector
+READs, but 0.80 sectors a cycle for full-tile READs of D4 tiles back to
+back, 0.91 for D2 and D4 tiles in turn and 0.97 for a random mix of
+formats, below the one sector a cycle that the interface specification
+requires.
 
 The expander takes descriptors in order. For an uncompressed tile it passes
 the requested sectors and drops the others of the READ. For D2 and D4 it

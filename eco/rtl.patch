@@ -126,7 +126,18 @@
      input  logic         clk,
      input  logic         reset,
      input  logic         scan_en,
-@@ -65,8 +67,15 @@
+@@ -58,15 +60,25 @@
+     assign out_kept   = out_count - {1'b0, pop};
+     assign macro_held = (macro_unread != 7'd0) || read_pending;
+ 
+-    assign macro_almost_empty = macro_unread <= 7'd1;
++    // The last unread beat counts as gone only in the cycle its read
++    // issues. That read can wait for room at the output, and a beat let in
++    // before it would take the macro port first and delay it.
++    assign macro_almost_empty = (macro_unread == 7'd0) || ((macro_unread == 7'd1) && read_issue);
+ 
+     // The flop stage never holds data while a macro read is in flight, so
+     // at most one beat enters the output FIFO in a cycle.
      assign flop_move   = (flop_count != 3'd0) && (out_kept != 2'd2);
      assign out_settled = out_kept + {1'b0, flop_move} + {1'b0, read_pending};
  
@@ -156,3 +167,15 @@
          .clk                (clk),
          .reset              (reset),
          .scan_en            (scan_en),
+@@ -49,8 +51,9 @@
+     );
+ 
+     // The DRAM port holds its ready low while the macro drains, and raises
+-    // it once one unread beat is left. A beat let in then lands two cycles
+-    // later, behind that beat, so the expander sees no gap.
++    // it once the macro is empty or its last unread beat is read. A beat let
++    // in then lands two cycles later, behind that beat, so the expander sees
++    // no gap.
+     assign in_space = macro_almost_empty;
+ 
+ endmodule
