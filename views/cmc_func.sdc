@@ -46,17 +46,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # register as reference pin is timed from these times, so the input delays
 # below add them and the output delays subtract them.
 # The registers are:
-#   SS  u_wq.u_queue.g_flop[2].entry[31]$_DFF_P_/CLK
-#   TT  u_wq.u_queue.g_flop[0].entry[119]$_DFF_P_/CLK
-#   FF  u_xbar_pipe.stage_middle[35]$_DFF_P_/CLK
+#   SS  u_xbar_pipe.stage_east[159]$_DFF_P_/CLK
+#   TT  u_dispatch.desc_memory[45][12]$_DFFE_PP_/CLK
+#   FF  u_dispatch.read_slot[0][26]$_DFFE_PP_/CLK
 # Set cmc_corner to SS, TT or FF before this file is read.
 if {![info exists ::cmc_corner] || $::cmc_corner ni {SS TT FF}} {
     error "cmc_func.sdc: set cmc_corner to SS, TT or FF before reading it"
 }
 set reference_arrival {
-    SS {227.8 269.4}
-    TT {185.5 218.1}
-    FF {164.8 190.0}
+    SS {228.6 267.7}
+    TT {186.6 216.2}
+    FF {164.5 189.6}
 }
 lassign [dict get $reference_arrival $::cmc_corner] early late
 

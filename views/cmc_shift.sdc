@@ -46,17 +46,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # register as reference pin is timed from these times, so the input delays
 # below add them and the output delays subtract them.
 # The registers are:
-#   SS  u_dispatch.entry_tile[26][19]$_DFFE_PP_/CLK
-#   TT  u_merge.old_data[2][170]$_DFFE_PP_/CLK
-#   FF  u_bank0.plru[86][1]$_DFFE_PP_/CLK
+#   SS  u_merge.old_data[0][21]$_DFFE_PP_/CLK
+#   TT  u_station_return.g_plain.stage_data[255]$_DFF_P_/CLK
+#   FF  u_merge.out_tile[14]$_DFFE_PP_/CLK
 # Set cmc_corner to SS, TT or FF before this file is read.
 if {![info exists ::cmc_corner] || $::cmc_corner ni {SS TT FF}} {
     error "cmc_shift.sdc: set cmc_corner to SS, TT or FF before reading it"
 }
 set reference_arrival {
-    SS {227.0 265.7}
-    TT {184.1 213.2}
-    FF {161.0 186.1}
+    SS {227.7 264.8}
+    TT {183.8 213.4}
+    FF {161.2 185.8}
 }
 lassign [dict get $reference_arrival $::cmc_corner] early late
 
