@@ -1,5 +1,5 @@
 # ===========================================================================
-# cmc_eco.toml : sign-off of the encode disable ECO layout
+# cmc_eco.toml : sign-off of the ECO layout
 # ===========================================================================
 include = "signoff/cmc.limits.toml"
 design  = "eco/design.json"
@@ -53,7 +53,7 @@ workload = "test=workload"
 [frozen]
 start  = "$start_def"
 keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "functional ECO of the encode disable register on the released layout"
+reason = "functional ECO of the encode disable register and the read queue's DRAM ready on the released layout"
 
 # ---------------------------------------------------------------------------
 # Frozen figures
@@ -63,26 +63,28 @@ reason = "functional ECO of the encode disable register on the released layout"
 figure = "cells_moved"
 max    = 0
 
-# The gate patch holds 331 cells: the 2 flops of the register, 227 new
-# gates, and 102 twins of kept gates on the changed cone, which the patch
-# builds beside the released logic. Released nets that the patch reads and
-# the layout lacks or holds with another function are made again by copies
-# of their released gates (6 on release 1.1). Kept nets of the smallest
-# drive with eight new loads or more give them a buffer (10 on release 1.1),
-# and repair of the patch adds buffers on its own nets (13 more on release
-# 1.1, for 360 cells in all). Up to 30 more cells are allowed for copies and
-# buffers.
+# The gate patch holds 352 cells: 241 cells of the patched netlist that
+# the released one lacks (the 2 flops of the register and the new gates of
+# the encode disable and of the read queue's ready), and 111 twins of kept
+# gates on the changed cones, which the patch builds beside the released
+# logic. Released nets that the patch reads and the layout lacks or holds
+# with another function are made again by copies of their released gates
+# (6 on release 1.3's base layout). Kept nets of the smallest drive with
+# eight new loads or more give them a buffer (9), and repair of the patch
+# adds buffers on its own nets (20), for 385 cells in all in run 51. The
+# bound, 360 cells of release 1.1's patch and 30 more for copies and
+# buffers, is kept.
 [[goal]]
 figure = "cells_added"
 max    = 390
 
-# The patch round reroutes the nets whose pins change: the 333 twin and new
+# The patch round reroutes the nets whose pins change: the twin and new
 # nets, the kept nets that the new gates read, the endpoint pins that move
-# to the twins (58, and 28 on clock gate clones), a clock leaf, the scan
-# enable branches and chain links of the two flops, and the nets of the
-# repair and load buffers (1,010 on release 1.1). The router also rips up
-# and reroutes neighbours to clear its own markers, about four for every ten
-# touched nets on release 1.1. A tenth more is allowed.
+# to the twins (59, and 28 on clock gate clones in run 51), a clock leaf,
+# the scan enable branches and chain links of the two flops, and the nets
+# of the repair and load buffers (1,049 touched nets in run 51). The router
+# also rips up and reroutes neighbours to clear its own markers, about
+# three for every ten touched nets in run 51 (1,330 rerouted in all).
 [[goal]]
 figure = "nets_rerouted"
 max    = 1500
