@@ -87,6 +87,35 @@ layout, run 25, in brackets).
 * The Liberty and constraints views were written again; the LEF and the
   pin order are byte for byte release 1.2's.
 
+1.3 Release 1.5
+---------------
+
+Release 1.5 has release 1.3's base layout, rebuilt byte for byte, and the
+ECO rebuilt on it with one more functional change. The read queue raises
+``dram_rdata_ready`` only while its SRAM is empty or in the cycle in which
+the read of its last unread beat issues, where release 1.3 raised it at one
+unread beat (Berehynia-CMC specification, section 6). Tile reads of D2 and
+D4 tiles in turn then return one sector a cycle at ``l2_rdata`` with no
+gap, where release 1.3's RTL left 21 idle cycles in about 1,300 beats.
+The DRAM controller sees ``dram_rdata_ready`` low for more cycles while
+the queue drains. Ready remains flow control that may be low for any
+number of cycles (interface specification, section 4.2). For the top,
+release 1.5 changes the following against release 1.3, measured in run 51
+on the ECO layout.
+
+* Pins, pin order, outline, macros, supply pins and the LEF view are
+  release 1.3's, byte for byte; the frozen check found no cell moved.
+* 385 cells were added (357 in release 1.3) and 1,330 nets routed again.
+* Worst setup at SS is +17.9 ps (release 1.3: +14.2 ps) and worst hold at
+  FF +12.9 ps (+12.9 ps).
+* The skew is 39.3 ps at SS (40.7 ps), and the worst port register offset
+  from the mean clock arrival 9.9 ps (10.4 ps).
+* The Liberty and constraints views were written again.
+
+The base layout in ``views/base/`` is release 1.3's, view for view. Its
+read queue is the released one, which returns 0.80 sectors a cycle on
+full-tile READs of D4 tiles back to back (section 9).
+
 The tables of the sections below still give release 1.2's figures (run 21).
 
 2. Outline and pins
@@ -559,19 +588,30 @@ least 3 cycles after the request. The interface specification, section 8,
 gives the latencies for earlier beats.
 
 At metadata hits, with the DRAM ports always ready, read credits available
-and a DRAM round trip of up to 128 cycles, full-tile writes are accepted at
-one sector a cycle at ``l2_wdata``, and reads return one sector a cycle at
-``l2_rdata``, also when each READ asks for a single sector. One sector a
-cycle is 36 GB/s at 1.125 GHz. The rates are given in the following table.
+and a DRAM round trip of up to 128 cycles, the ECO layout accepts full-tile
+writes at one sector a cycle at ``l2_wdata`` and returns reads at one
+sector a cycle at ``l2_rdata``, for single-sector READs and for full-tile
+READs of every format in any order. One sector a cycle is 36 GB/s at
+1.125 GHz. The base layout returns full-tile READs of D2 and D4 tiles
+below that rate, because its read queue lets DRAM beats in before its last
+macro beat is read. The rates, measured by the bench's workload run at a
+round trip of 128 cycles over the steady state of each stream, are given
+in the following table.
 
-.. table:: Throughput, sign-off runs 21 and 22
+.. table:: Throughput, sign-off run 51
 
-   ===============================  ===================  ========================
-   Stream                           Specification        Bench (``test=workload``)
-   ===============================  ===================  ========================
-   Full-tile writes, ``l2_wdata``   1 sector a cycle     1.0 sector a cycle
-   Reads, ``l2_rdata``              1 sector a cycle     1.0 sector a cycle
-   ===============================  ===================  ========================
+   ==========================================  ================  ============  ============
+   Stream                                      Specification     ECO layout    Base layout
+   ==========================================  ================  ============  ============
+   Full-tile writes, ``l2_wdata``              1 sector a cycle  1.000         1.000
+   Single-sector READs, ``l2_rdata``           1 sector a cycle  1.000         1.000
+   Full-tile READs, formats mixed in a fixed   1 sector a cycle  1.000         1.000
+   order (each D4 tile followed by an
+   uncompressed and a constant tile)
+   Full-tile READs, D4 tiles back to back      1 sector a cycle  1.000         0.800
+   Full-tile READs, D2 and D4 tiles in turn    1 sector a cycle  1.000         0.906
+   Full-tile READs, random mix of formats      1 sector a cycle  1.000         0.971
+   ==========================================  ================  ============  ============
 
 The block returns 8 request credits and 64 write-data credits, and the L2
 may grant up to 255 read-data credits outstanding. The DRAM channel

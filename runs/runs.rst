@@ -540,6 +540,36 @@ short record in this folder.
      - -
      - -
      - ``r44_clock_balance``
+   * - 51
+     - release 1.3's base flow again (8cf7f46) and the ECO with the read queue's ready mended (3a5bc86)
+     - both layouts and views, full sign-off of both with ``--record`` in the working build, own checks
+     - +18.5 (ECO +17.9) sign-off
+     - 0
+     - +13.5 (ECO +12.9) (FF)
+     - -
+     - 0 beyond a stock block's
+     - 53.8 (ECO 53.9)
+     - ``r51_read_queue``
+   * - 52
+     - clone A, clean clone of 4c1bbc5, fast-forwarded to 670aa89
+     - both layouts and views, every view equal to the committed checksums; sign-off with ``--release``
+     - see record
+     - -
+     - see record
+     - -
+     - -
+     - 53.8 (ECO 53.9)
+     - ``r51_read_queue``
+   * - 53
+     - clone B, clean clone of 4c1bbc5
+     - both layouts and views, compared with the committed checksums
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r51_read_queue``
 
 2. Sizing runs
 ==============
