@@ -32,15 +32,18 @@ its text says so.
 1.1 Release 1.2
 ---------------
 
-Release 1.2 is release 1.1's layout with one functional change, made as an
-ECO on release 1.1's final database: a CONFIG write to register 10 sets
+Release 1.2 is release 1.1's layout with two functional changes, made as
+an ECO on release 1.1's final database. A CONFIG write to register 10 sets
 ``encode_disable``, whose bit 0 bars the two-sector delta encoding (D2) and
 bit 1 the four-sector delta encoding (D4) for new encodings. A tile that
 would be encoded in a barred format takes the next larger format that is
-enabled. The register is zero after reset, so a block that software never
-configures at register 10 behaves as release 1.1. The Berehynia-CMC
-interface specification, section 3.4, gives the register and which
-requests see a new value.
+enabled. The register is zero after reset. The Berehynia-CMC interface
+specification, section 3.4, gives the register and which requests see a
+new value. The read queue writes a DRAM beat that arrives as its last SRAM
+read lands to its flop stage and not to the SRAM, so that full-tile READs
+of D4 tiles back to back return one sector a cycle (release 1.1: 0.80).
+A block that software never configures at register 10 behaves as release
+1.1 but for that read rate.
 
 For the top, release 1.2 changes the following, and nothing else.
 

@@ -28,7 +28,7 @@ layout.
 | 1.5 | the release commit named in `runs/runs.rst` | base final DEF 0ff47982, ECO final DEF ed3517d0 | release 1.3's base layout, rebuilt byte for byte, and the ECO rebuilt on it with the read queue's DRAM ready mended; the views in `views/base/` and `views/` |
 | 1.4 | not made | - | spare cell clusters for metal-only changes (runs 30 to 50); its layouts missed release 1.3's skew and setup figures |
 | 1.3 | de98afb | base final DEF 0ff47982, ECO final DEF 66f2481d | release 1.1's flow with new eco rounds (larger setup and hold margins, a port register trim round), and the encode disable ECO rebuilt on it with its patch sized on the routed layout |
-| 1.2 | a0bb8e9 | final DEF dd45af93 | release 1.1 with the encode disable ECO: CONFIG register 10, `encode_disable`, built as a scripted patch on release 1.1's final database |
+| 1.2 | a0bb8e9 | final DEF dd45af93 | release 1.1 with the ECO: CONFIG register 10, `encode_disable`, and the read queue's flop stage taking a beat as the last macro read lands, built as a scripted patch on release 1.1's final database |
 | 1.1 | 1cefa79 | final DEF fa71d283 | clock tree, supply grid and repeatable views |
 | 1.0 | ed4de2f | final DEF 4206848c | first signed-off layout |
 
