@@ -155,9 +155,63 @@ change only in the bench figures (read 0.8, 11,862 cycles) and power
 5. Release runs and second build
 ================================
 
-Clone A wrote the same final DEFs (0ff47982 and ed3517d0) and the same 13
-views of each layout, byte for byte, as the working build, equal to the
-committed checksums. Its release run follows in this section once made.
+The release commit is 4665c07 ("Release 1.5"). Two clean clones beside the
+locked files, each with an empty build folder, built both layouts with
+``make signoff-inputs THREADS=8`` from 4c1bbc5, the commit that holds the
+views; the commits after it change no input of the build.
+
+Clone A (run 52)
+   Built in 81 minutes beside run 51's sign-off, then fast-forwarded to
+   670aa89 with a clean working tree. ``make signoff SIGNOFF_ARGS=--release
+   SIGNOFF_CORES=4 THREADS=8`` found every layout and view up to date,
+   rebuilt nothing and judged them (75 minutes).
+
+Clone B (run 53)
+   Built in 84 minutes beside clone A's release run, then fast-forwarded to
+   be857a5, after the release commit, for a release run of its own.
+
+.. code-block:: text
+
+   run 52  clone A  make signoff SIGNOFF_ARGS=--release   (layouts built before)
+           SIGNOFF FAIL cmc (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+                   fail bench_read_sectors_per_cycle: 0.8 (at least 1) [open: 0.800 on the base layout ...]
+           SIGNOFF PASS cmc_eco: 31 passed; not applicable: antenna, levels, faults
+
+At the release bars an open item fails, so the base layout's listed read
+figure fails its sign-off there; it was the only failing item. In both
+sessions the lock check passed, the rebuilt check found the committed
+Liberty, LEF, constraints and pin order views equal to those just built (7
+items each), and the record check found every figure of each layout within
+its tolerance of ``runs/signoff.csv``. The frozen check of ``cmc_eco``
+passed with 0 cells moved, 385 added. Every own check of both layouts
+passed, each views check ending ``PASS 13 views equal the committed
+checksums``. The figures of run 52 equal those of run 51: setup at SS
++18.45 and +17.89 ps, hold at FF +13.46 and +12.89 ps, skew 38.94 and
+39.34 ps, port register offset 9.66 and 9.90 ps (base and ECO layout).
+
+The three builds (the working build and clones A and B) wrote the same
+final DEF of the base layout (SHA-256 0ff479829a3a68fe...) and of the ECO
+layout (ed3517d04dcb11d6...), and the same 13 views of each, byte for
+byte, GDS and SPEF included. The base layout's views are release 1.3's
+(their full SHA-256 stand in the record of runs 26 to 29, section 7, and
+in ``views/base/checksums.txt``). The ECO layout's follow.
+
+.. code-block:: text
+
+   ECO layout, the hand-off (views/checksums.txt)
+   40459891613b3a59edf8a4806f37d4078cf3c6f9d00243160aa3431c81b526c9  cmc.gds
+   33bfa2aa307f0ec2f1206f0ce10b063722a786f365728d4356c346f821c6bf35  cmc.lef
+   a35f5b4ff5fc40415aabeab08f35930da8b6788e59e91c09ff0ecc7a5ab81e1f  cmc_ss.lib
+   b4bfc88ca3e35f2e20e4975e3cefc03b619fe1b7612e732b1b2f58871415c246  cmc_tt.lib
+   e719caac4d98dcd80eac8dd1f1154b9ee2d7629333e6bd418e8f81d3f02ec896  cmc_ff.lib
+   8e055810bfd211e7709327fd5bd7b0f1638d7fcd564c53c8cbd12fd0f25d1211  cmc.v
+   7c730bc5d25ccff5e4529d61205f84881d2976484a5dcca669b422f7e0324c12  cmc_ss.spef
+   7c730bc5d25ccff5e4529d61205f84881d2976484a5dcca669b422f7e0324c12  cmc_tt.spef
+   7c730bc5d25ccff5e4529d61205f84881d2976484a5dcca669b422f7e0324c12  cmc_ff.spef
+   b59934ad816b6c449ec8a703b56ca8d5300b86664242a00865243ccef375bf5c  cmc_func.sdc
+   7b30d6b5e34e3e96a01939f6b63e9890bb242d94979fba074be330739fd5af13  cmc_shift.sdc
+   48b7f68838f883acec8ff14111e179b66567291bf2e0fa4773fe691e94b4deb4  cmc_pins.txt
+   c5d1c2b150e3e69c30d00cf4ccca81bd153db709bf884aff7f03921e09315ed7  bus_plan.rst
 
 6. Open and not checked
 =======================

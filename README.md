@@ -25,7 +25,7 @@ layout.
 
 | Release | Commit | Layout | What it is |
 |---|---|---|---|
-| 1.5 | the release commit named in `runs/runs.rst` | base final DEF 0ff47982, ECO final DEF ed3517d0 | release 1.3's base layout, rebuilt byte for byte, and the ECO rebuilt on it with the read queue's DRAM ready mended; the views in `views/base/` and `views/` |
+| 1.5 | 4665c07 | base final DEF 0ff47982, ECO final DEF ed3517d0 | release 1.3's base layout, rebuilt byte for byte, and the ECO rebuilt on it with the read queue's DRAM ready mended; the views in `views/base/` and `views/` |
 | 1.4 | not made | - | spare cell clusters for metal-only changes (runs 30 to 50); its layouts missed release 1.3's skew and setup figures |
 | 1.3 | de98afb | base final DEF 0ff47982, ECO final DEF 66f2481d | release 1.1's flow with new eco rounds (larger setup and hold margins, a port register trim round), and the encode disable ECO rebuilt on it with its patch sized on the routed layout |
 | 1.2 | a0bb8e9 | final DEF dd45af93 | release 1.1 with the ECO: CONFIG register 10, `encode_disable`, and the read queue's flop stage taking a beat as the last macro read lands, built as a scripted patch on release 1.1's final database |
@@ -108,10 +108,17 @@ disable register and the mended read queue, and the base layout in
 working build, gave **SIGNOFF PASS** for the ECO layout (`cmc_eco`, 30
 checks passed, among them lock, rebuilt and frozen) and SIGNOFF OPEN for
 the base layout (`cmc`, 28 passed, open only the read figure below), and
-every own check of both layouts passed. A clean clone of 4c1bbc5 (run 52)
-wrote the same final DEFs and the same 13 views of each layout, byte for
-byte, as the working build. The release runs with `--release` are
-recorded in `runs/r51_read_queue.rst`, section 5.
+every own check of both layouts passed. Two clean clones of 4c1bbc5
+(runs 52 and 53; the later commits change no build input) wrote the same
+final DEFs and the same 13 views of each layout, byte for byte, as the
+working build. In clone A, fast-forwarded to 670aa89, `make signoff
+SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** for the ECO layout (31
+checks passed, among them lock, rebuilt, record and frozen) and SIGNOFF
+FAIL for the base layout, whose only failing item was the listed read
+figure, which fails at the release bars (29 passed, the record check among
+them); every own check of both layouts passed (run 52). The base layout is
+therefore not signed off. The record is `runs/r51_read_queue.rst`,
+section 5.
 
 Open:
 
