@@ -32,7 +32,8 @@ Run    Build                                             What ran
 The commits after 4c1bbc5 change no input of the build: the record in
 ``runs/signoff.csv``, the pictures, the comments of the ECO's sign-off
 configuration and the documents. CI (``.ci/run`` from a clean clone with
-an empty HOME) passed on 3a5bc86 in 11 minutes 23 seconds.
+an empty HOME) passed on 3a5bc86 in 11 minutes 23 seconds and on be857a5 in
+13 minutes 11 seconds, both placing DEF a851bb18.
 
 2. Cause
 ========
@@ -168,13 +169,18 @@ Clone A (run 52)
 
 Clone B (run 53)
    Built in 84 minutes beside clone A's release run, then fast-forwarded to
-   be857a5, after the release commit, for a release run of its own.
+   be857a5, after the release commit (it adds only documents), and judged
+   by ``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=4 THREADS=8``
+   (69 minutes), which rebuilt nothing.
 
 .. code-block:: text
 
    run 52  clone A  make signoff SIGNOFF_ARGS=--release   (layouts built before)
            SIGNOFF FAIL cmc (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
                    fail bench_read_sectors_per_cycle: 0.8 (at least 1) [open: 0.800 on the base layout ...]
+           SIGNOFF PASS cmc_eco: 31 passed; not applicable: antenna, levels, faults
+   run 53  clone B  make signoff SIGNOFF_ARGS=--release   (layouts built before)
+           SIGNOFF FAIL cmc (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
            SIGNOFF PASS cmc_eco: 31 passed; not applicable: antenna, levels, faults
 
 At the release bars an open item fails, so the base layout's listed read
@@ -185,7 +191,7 @@ items each), and the record check found every figure of each layout within
 its tolerance of ``runs/signoff.csv``. The frozen check of ``cmc_eco``
 passed with 0 cells moved, 385 added. Every own check of both layouts
 passed, each views check ending ``PASS 13 views equal the committed
-checksums``. The figures of run 52 equal those of run 51: setup at SS
+checksums``. The figures of runs 52 and 53 equal those of run 51: setup at SS
 +18.45 and +17.89 ps, hold at FF +13.46 and +12.89 ps, skew 38.94 and
 39.34 ps, port register offset 9.66 and 9.90 ps (base and ECO layout).
 

@@ -552,23 +552,23 @@ short record in this folder.
      - ``r51_read_queue``
    * - 52
      - clone A, clean clone of 4c1bbc5, fast-forwarded to 670aa89
-     - both layouts and views, every view equal to the committed checksums; sign-off with ``--release``
-     - see record
+     - both layouts and views, every view equal to the committed checksums; sign-off of both with ``--release`` (ECO PASS, base FAIL on the listed read figure), own checks
+     - +18.5 (ECO +17.9) sign-off
+     - 0
+     - +13.5 (ECO +12.9) (FF)
      - -
-     - see record
-     - -
-     - -
+     - 0 beyond a stock block's
      - 53.8 (ECO 53.9)
      - ``r51_read_queue``
    * - 53
-     - clone B, clean clone of 4c1bbc5
-     - both layouts and views, compared with the committed checksums
+     - clone B, clean clone of 4c1bbc5, fast-forwarded to be857a5
+     - both layouts and views, every view equal to the committed checksums; sign-off of both with ``--release`` (ECO PASS, base FAIL on the listed read figure), own checks
+     - +18.5 (ECO +17.9) sign-off
+     - 0
+     - +13.5 (ECO +12.9) (FF)
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 0 beyond a stock block's
+     - 53.8 (ECO 53.9)
      - ``r51_read_queue``
 
 2. Sizing runs

@@ -111,12 +111,13 @@ the base layout (`cmc`, 28 passed, open only the read figure below), and
 every own check of both layouts passed. Two clean clones of 4c1bbc5
 (runs 52 and 53; the later commits change no build input) wrote the same
 final DEFs and the same 13 views of each layout, byte for byte, as the
-working build. In clone A, fast-forwarded to 670aa89, `make signoff
+working build. In both clones, fast-forwarded to 670aa89 (run 52) and to
+be857a5 after the release commit (run 53), `make signoff
 SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** for the ECO layout (31
 checks passed, among them lock, rebuilt, record and frozen) and SIGNOFF
 FAIL for the base layout, whose only failing item was the listed read
 figure, which fails at the release bars (29 passed, the record check among
-them); every own check of both layouts passed (run 52). The base layout is
+them), and every own check of both layouts passed. The base layout is
 therefore not signed off. The record is `runs/r51_read_queue.rst`,
 section 5.
 
